@@ -149,6 +149,8 @@ and by failing runs, and were settled in the specification the same way.
      - The status snapshot between the clock domains has no reset, so a
        four-state simulation reads unknown status until a snapshot lands.
      - minor
-     - None yet: a reset stops snapshots during a core reset and breaks
-       the age promise. Open, with the four-state check.
-     - none yet
+     - Fixed: the ring reset clears the ring side of the snapshot, which
+       settles the loop, and the first copy after it is skipped, so reads
+       return zero until a snapshot taken after the reset lands. The core
+       side stays unreset, so snapshots go on through a core reset.
+     - four-state run

@@ -412,7 +412,8 @@ Where requests meet
    * - ring reset alone
      - frames in flight are lost; a write already taken by the core is
        completed, one not yet taken is lost; the core and the image are
-       untouched
+       untouched; status reads return zero until the first status snapshot
+       taken after the reset reaches the station, a few cycles of each clock
    * - partition held in reset
      - the broadcast stalls; on release the partition clears its banks and
        returns its credits, so its voxels restart from zero

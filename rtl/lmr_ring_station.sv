@@ -37,6 +37,7 @@ module lmr_ring_station #(
   logic                     status_request;
   logic                     status_request_seen;
   logic                     status_request_last;
+  logic                     status_primed;           // a request has fallen since the ring reset
   logic                     status_ack_seen;
   logic [32*NUM_STATUS-1:0] status_hold;
   logic [32*NUM_STATUS-1:0] status_copy;
@@ -153,8 +154,9 @@ module lmr_ring_station #(
   );
 
   // STATUS SNAPSHOT
-  // Neither side of the snapshot is reset, so it keeps running through either reset and a read
-  // never returns a value from before a reset. Any state of the loop leads into the cycle.
+  // The core side has no reset, so snapshots go on through a core reset. The ring reset clears the
+  // ring side, which settles the loop, and the first copy after it is skipped because its hold may
+  // predate the reset; reads until the next copy return zero.
   always_ff @(posedge clk) begin
     status_request <= !status_ack_seen;
   end
@@ -167,17 +169,27 @@ module lmr_ring_station #(
 
   lmr_sync u_status_request_sync (
     .clk   (ring_clk),
-    .rst_n (1'b1),
+    .rst_n (ring_rst_n),
     .d     (status_request),
     .q     (status_request_seen)
   );
 
-  always_ff @(posedge ring_clk) begin
-    status_request_last <= status_request_seen;
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_request_last <= 1'b0;
+      status_primed <= 1'b0;
+    end else begin
+      status_request_last <= status_request_seen;
+      if (status_request_last && !status_request_seen) begin
+        status_primed <= 1'b1;
+      end
+    end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (status_request_seen && !status_request_last) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_copy <= '0;
+    end else if (status_primed && status_request_seen && !status_request_last) begin
       status_copy <= status_hold;
     end
   end

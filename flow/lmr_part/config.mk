@@ -57,7 +57,10 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/lmr_part/pre_cts.tcl
 export POST_CTS_TCL = flow/lmr_part/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# With a margin of 0.1 ns the routed partition kept only 0.02 ns of hold at
+# the fast corner once extracted, and flat timing reads a block's hold a few
+# picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/lmr_part/routing_layers.tcl

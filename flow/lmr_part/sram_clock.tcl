@@ -1,10 +1,11 @@
 # Each bank's clock pins must arrive no later than the registers of its own
-# pipeline and at most 0.2 ns before them. The tree builder balances the
-# banks to the mean of every register, so a bank that comes out late or too
-# early is moved to the tree net whose arrival lands nearest 0.1 ns early.
-set sram_lead_low -0.16
-set sram_lead_high -0.05
-set sram_lead_aim -0.10
+# pipeline and at most 0.2 ns before the mean of every register. A bank that
+# comes out late or too early is moved to the tree net whose arrival lands
+# nearest the middle of that window. The window keeps 0.08 ns from the early
+# edge, because extraction of the routed partition put two banks 0.22 and
+# 0.23 ns ahead of that mean after this estimate had passed them.
+set sram_early_limit -0.12
+set sram_late_margin -0.03
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -55,7 +56,17 @@ proc ::sram_move {iterms net} {
   estimate_parasitics -placement
 }
 
-# Mean arrival at the registers of each bank's own pipeline
+# Mean arrival at every register
+set all_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match *u_sram* [get_full_name $pin]]} {
+    lappend all_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+puts [format "sram clock: mean register arrival %.3f ns" $register_mean]
+
+# Window of each bank against the mean of its own pipeline's registers
 set groups {}
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13* [[$sram getMaster] getName]]} {
@@ -70,6 +81,12 @@ foreach sram [$block getInsts] {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [expr {$register_mean + $sram_early_limit - $mean}]
+  set high [expr {min($sram_late_margin, $register_mean + $sram_late_margin - $mean)}]
+  if {$low > $high} {
+    set low $high
+  }
+  set aim [expr {($low + $high) / 2.0}]
 
   # Clock pins grouped by the tree net that reaches them
   set by_net [dict create]
@@ -79,20 +96,20 @@ foreach sram [$block getInsts] {
     }
   }
   dict for {net iterms} $by_net {
-    lappend groups [list $sram $mean $iterms]
+    lappend groups [list $sram $mean $iterms $low $high $aim]
   }
 }
 
-# Each group outside the window is tried on the nets up its branch of the
-# tree, with the arrival measured after each move, until one lands more than
-# 0.2 ns early, and keeps the best.
+# Each group outside its window is tried on the nets up its branch of the
+# tree, with the arrival measured after each move, until one lands ahead of
+# the window, and keeps the one nearest its aim.
 # Two passes, because groups that share a net move each other.
 for {set pass 0} {$pass < 2} {incr pass} {
   foreach group $groups {
-    lassign $group sram mean iterms
+    lassign $group sram mean iterms low high aim
     set net [[lindex $iterms 0] getNet]
     set offset [expr {[::sram_pins_arrival $sram $iterms] - $mean}]
-    if {$offset >= $sram_lead_low && $offset <= $sram_lead_high} {
+    if {$offset >= $low && $offset <= $high} {
       continue
     }
     set best $net
@@ -109,17 +126,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       ::sram_move $iterms $candidate
       set trial [expr {[::sram_pins_arrival $sram $iterms] - $mean}]
-      if {$trial >= -0.2 && $trial <= 0.0 && abs($trial - $sram_lead_aim) < abs($best_offset - $sram_lead_aim)} {
+      if {abs($trial - $aim) < abs($best_offset - $aim)} {
         set best $candidate
         set best_offset $trial
       }
-      if {$trial < -0.2} {
+      if {$trial < $low} {
         break
       }
     }
     ::sram_move $iterms $best
-    puts [format "sram clock %s: %+.3f ns on %s, now %+.3f ns on %s against its registers" \
-      [$sram getName] $offset [$net getName] $best_offset [$best getName]]
+    puts [format "sram clock %s: %+.3f ns on %s, now %+.3f ns on %s against its registers (window %+.3f to %+.3f)" \
+      [$sram getName] $offset [$net getName] $best_offset [$best getName] $low $high]
   }
 }
 
@@ -142,6 +159,7 @@ while {$removed} {
 estimate_parasitics -placement
 foreach group $groups {
   lassign $group sram mean iterms
-  puts [format "sram clock %s on %s: %+.3f ns against its registers" [$sram getName] \
-    [[[lindex $iterms 0] getNet] getName] [expr {[::sram_pins_arrival $sram $iterms] - $mean}]]
+  set arrival [::sram_pins_arrival $sram $iterms]
+  puts [format "sram clock %s on %s: %+.3f ns against its registers, %+.3f ns against every register" [$sram getName] \
+    [[[lindex $iterms 0] getNet] getName] [expr {$arrival - $mean}] [expr {$arrival - $register_mean}]]
 }
