@@ -7,6 +7,8 @@ export PDK_ROOT ?= /opt/pdk
 include flow/flow.mk
 include signoff/signoff.mk
 include tests/bench/bench.mk
+include tests/fourstate/fourstate.mk
+include tests/levels/levels.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks and the partition's flow run side by side; the
@@ -17,6 +19,7 @@ ci:
 
 ci-function: model-selftest
 	$(MAKE) --no-print-directory lock-design-bench CI_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_CORES=8
+	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels
 
 # The flow's own makefile writes some results as side effects of others, so
 # it runs one job at a time whatever the outer level does.

@@ -94,14 +94,15 @@ Top ports
      - test mode, low in ``func`` and ``bist``
    * - ``scan_in``
      - in
-     - 19
+     - 28
      -
-     - chain inputs, 3 for the top and 4 per partition
+     - chain inputs: 0 to 11 for the top's own chains, then 4 for each
+       partition (``u_part0`` on 12 to 15 up to ``u_part3`` on 24 to 27)
    * - ``scan_out``
      - out
-     - 19
+     - 28
      -
-     - chain outputs
+     - chain outputs, numbered as ``scan_in``
 
 Both streams follow the usual valid/ready rules. While ``evt_valid`` is high
 and ``evt_ready`` low, ``evt_data`` holds. ``drn_valid``, ``drn_data`` and

@@ -443,6 +443,20 @@ Clock gates use ``sg13g2_slgcp_1`` behind ``lmr_clock_gate``, with the test
 enable on ``scan_en``. In ``shift`` mode ``scan_mode`` is high, and the
 reset synchronizers pass the reset port straight through.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop, and each level stitches its own chains by
+location after global placement. The chain counts follow the flop counts
+of the stitched netlists: a partition holds 2,451 flops in 4 chains of 612
+and 613, and the top 7,227 flops in 12 chains of 602 and 603, so all 28
+chains lie within 2% of each other (the limit is 10%). The top's ports 0 to
+11 carry its own chains, and ports 12 to 27 pass each partition's four
+chains straight through. The last chain of each level opens with the
+level's ``ring_clk`` flops and passes to its ``clk`` flops through one
+lockup latch, so every chain ends on a ``clk`` flop, and no chain ends on a
+synchronizer's first stage.
+
 Reset lengths
 ~~~~~~~~~~~~~
 

@@ -30,6 +30,7 @@ EDGE_TOLERANCE_UM = 0.01
 MANUFACTURING_GRID_NM = 5
 CLOCK_PIN_CENTRE_FRACTION = 0.1
 SCAN_CHAINS = 4
+SCAN_CHAINS_TOP = 12
 SCAN_BALANCE = 0.10
 
 PARTITION_LAYERS = ("Metal2", "Metal5")
@@ -147,6 +148,8 @@ def chain_loads(net):
                 found.append(("latch", inst))
             elif pin == "A" and is_buffer(inst):
                 pending.append(output_net(inst))
+            elif pin.startswith("scan_in[") and inst.getMaster().getName() == PARTITION_MASTER:
+                found.append(("partition", iterm))
     return found
 
 
@@ -165,6 +168,15 @@ def trace_chains(block):
             if kind == "port":
                 chain["end"] = item
                 break
+            # A partition's chain is followed from its scan_in pin to the
+            # scan_out pin of the same index.
+            if kind == "partition":
+                inst, pin = item.getInst(), item.getMTerm().getName()
+                chain["elements"].append({"kind": "partition", "name": f"{inst.getName()}/{pin}",
+                                          "master": PARTITION_MASTER, "clock": None})
+                out = inst.findITerm(pin.replace("scan_in", "scan_out"))
+                net = out.getNet() if out else None
+                continue
             element = {"kind": kind, "name": item.getName(), "master": item.getMaster().getName()}
             clock_pin = item.findITerm("CLK") or item.findITerm("GATE_N")
             element["clock"] = clock_root(clock_pin.getNet()) if clock_pin.getNet() else None
@@ -369,17 +381,40 @@ def check_partition(facts, settings, report):
 
 
 # SCAN CHAINS
-def check_chains(facts, report):
+def check_chains(facts, report, count=SCAN_CHAINS, partition=None):
     # A dump written before the chain trace existed holds no chains.
     if "chains" not in facts:
         print("note  scan chains: not in this dump")
         return
     chains = facts["chains"]
-    report.check(len(chains) == SCAN_CHAINS, "scan chain count", f"{len(chains)}, wanted {SCAN_CHAINS}")
+    report.check(len(chains) == count, "scan chain count", f"{len(chains)}, wanted {count}")
+    part_lengths = []
+    if partition is not None:
+        part_lengths = [sum(1 for e in chain["elements"] if e["kind"] == "flop") for chain in partition.get("chains", [])]
     lengths = []
-    for chain in chains:
+    for index, chain in enumerate(chains):
         flops = [element for element in chain["elements"] if element["kind"] == "flop"]
         latches = [element for element in chain["elements"] if element["kind"] == "latch"]
+        parts = [element for element in chain["elements"] if element["kind"] == "partition"]
+        problems = []
+
+        # A top chain past its own carries one partition chain and nothing else:
+        # top chain 3 + 4p + c is chain c of u_part<p>.
+        if parts or index >= SCAN_CHAINS_TOP and partition is not None:
+            own = index - SCAN_CHAINS_TOP
+            wanted = f"u_part{own // SCAN_CHAINS}/scan_in[{own % SCAN_CHAINS}]"
+            if [e["name"] for e in chain["elements"]] != [wanted]:
+                problems.append(f"holds {' '.join(e['name'] for e in chain['elements'][:3])}, wanted {wanted} alone")
+            if chain["error"] or chain["end"] != chain["name"].replace("scan_in", "scan_out"):
+                problems.append(f"ends at {chain['end']} ({chain['error']})")
+            length = part_lengths[own % SCAN_CHAINS] if own % SCAN_CHAINS < len(part_lengths) else 0
+            if not length:
+                problems.append("the partition's chain length is unknown")
+            lengths.append(length)
+            report.check(not problems, f"scan chain {chain['name']}",
+                         f"{length} flops in {wanted}" + (": " + "; ".join(problems) if problems else ""))
+            continue
+
         lengths.append(len(flops))
         clocks = [element["clock"] for element in chain["elements"]]
         changes = sum(1 for a, b in zip(clocks, clocks[1:]) if a != b)
@@ -387,7 +422,6 @@ def check_chains(facts, report):
         locked = all(chain["elements"][i]["kind"] == "latch" or chain["elements"][i + 1]["kind"] == "latch"
                      for i in crossings)
         last = flops[-1]["name"] if flops else ""
-        problems = []
         if chain["error"] or chain["end"] != chain["name"].replace("scan_in", "scan_out"):
             problems.append(f"ends at {chain['end']} ({chain['error']})")
         if changes > 2 or len(latches) > 1 or not locked:
@@ -400,9 +434,11 @@ def check_chains(facts, report):
                      f"{len(flops)} flops, {len(latches)} lockup latches, clocks "
                      f"{' '.join(dict.fromkeys(str(clock) for clock in clocks))}"
                      + (": " + "; ".join(problems) if problems else ""))
-    if lengths:
+    if lengths and min(lengths) > 0:
         report.check(max(lengths) <= (1.0 + SCAN_BALANCE) * min(lengths), "scan chain balance",
                      f"{min(lengths)} to {max(lengths)} flops, within {100 * SCAN_BALANCE:.0f}%")
+    else:
+        report.check(False, "scan chain balance", "a chain has no flops")
     report.check(facts.get("scan_enable", 1) == 0, "scan enable",
                  f"{facts.get('scan_enable')} scan flop enables not reached from scan_en")
 
@@ -469,6 +505,7 @@ def check_top(facts, settings, partition, report):
 
     check_macros(facts, report, "top")
     check_layers(facts, settings, TOP_LAYERS, report, "top")
+    check_chains(facts, report, SCAN_CHAINS_TOP + 4 * SCAN_CHAINS, partition)
 
 
 # MACRO LEGALITY

@@ -21,7 +21,7 @@ CHAIN_BALANCE = 1.10
 RAILS = ("VDD", "VSS")
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 PARTITION_CHAIN_COUNT = 4
-TOP_CHAIN_COUNT = 3
+TOP_CHAIN_COUNT = 12
 
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 CHAIN_LINE = re.compile(r"chain (\d+): (\d+) flops \(([^()]*)\), scan_in\[(\d+)\] \S+ \.\.\. \S+ scan_out\[(\d+)\]")
@@ -170,7 +170,7 @@ def read_chains(level, path, count):
     return lengths
 
 
-# Top chain 3 + 4p + c is chain c of partition p, passed straight through
+# Top chain 12 + 4p + c is chain c of partition p, passed straight through
 def design_chains(partition, top):
     chains = [(f"lmr_top chain {chain}", length) for chain, length in sorted(top.items())]
     for p, instance in enumerate(PARTITIONS):

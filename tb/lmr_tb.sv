@@ -21,7 +21,7 @@ module lmr_tb;
   logic        drn_last;
   logic [7:0]  ring_in;
   logic [7:0]  ring_out;
-  logic [18:0] scan_out;
+  logic [27:0] scan_out;
 
   lmr_top dut (
     .clk        (clk),
@@ -39,7 +39,7 @@ module lmr_tb;
     .ring_out   (ring_out),
     .scan_en    (1'b0),
     .scan_mode  (1'b0),
-    .scan_in    (19'h0),
+    .scan_in    (28'h0),
     .scan_out   (scan_out)
   );
 

@@ -59,13 +59,23 @@ set_output_delay {*}$ring_clock -max 16.7 $partition_ring_inputs
 set_output_delay {*}$ring_clock -min -0.35 $partition_ring_inputs
 
 # SCAN PORTS
-set_input_delay {*}$core_clock -max 16.0 [get_ports scan_in]
-set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in]
+# The last chain of each level opens with its ring_clk flops, so the inputs
+# that feed one, the top's scan_in[11] and through scan_in[15], [19], [23]
+# and [27] each partition's scan_in[3], are timed on ring_clk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18] scan_in[20] scan_in[21] scan_in[22] scan_in[24] scan_in[25] scan_in[26]}]
+set ring_scan_inputs [get_ports {scan_in[11] scan_in[15] scan_in[19] scan_in[23] scan_in[27]}]
+set_input_delay {*}$core_clock -max 16.0 $core_scan_inputs
+set_input_delay {*}$ring_clock -max 16.0 $ring_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_scan_inputs
 set_output_delay {*}$core_clock -max 16.0 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out]
-set partition_scan_inputs [get_pins u_part*/scan_in*]
+set partition_scan_inputs [get_pins {u_part*/scan_in[0] u_part*/scan_in[1] u_part*/scan_in[2]}]
+set partition_ring_scan_inputs [get_pins {u_part*/scan_in[3]}]
 set_output_delay {*}$core_clock -max 16.7 $partition_scan_inputs
+set_output_delay {*}$ring_clock -max 16.7 $partition_ring_scan_inputs
 set_output_delay {*}$core_clock -min -0.35 $partition_scan_inputs
+set_output_delay {*}$ring_clock -min -0.35 $partition_ring_scan_inputs
 
 # RESETS
 # Both resets are asynchronous, and in scan mode they reach every flop

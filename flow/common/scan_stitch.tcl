@@ -1,8 +1,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
-  incr chain_count
+# A level stitches its own chains onto the first SCAN_CHAINS scan ports, or
+# onto all of them. The top's other ports carry the partitions' chains.
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set chain_count $::env(SCAN_CHAINS)
+} else {
+  set chain_count 0
+  while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+  }
 }
 set band_um 60.0
 

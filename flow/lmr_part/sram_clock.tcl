@@ -72,13 +72,21 @@ foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13* [[$sram getMaster] getName]]} {
     continue
   }
-  set prefix [join [lrange [split [string map {\\ ""} [$sram getName]] .] 0 1] .]
+  # The bank's pipeline, or at the top the FIFO or table around a wrapper
+  # that holds no registers of its own
+  set path [split [string map {\\ ""} [$sram getName]] .]
   set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string first $prefix. $name] == 0 && ![string match *u_sram* $name]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+  for {set depth 2} {$depth > 0 && ![llength $arrivals]} {incr depth -1} {
+    set prefix [join [lrange $path 0 [expr {$depth - 1}]] .]
+    foreach pin [all_registers -clock clk -clock_pins] {
+      set name [get_full_name $pin]
+      if {[string first $prefix. $name] == 0 && ![string match *u_sram* $name]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
     }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 931 "No registers found around [$sram getName]."
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set low [expr {$register_mean + $sram_early_limit - $mean}]

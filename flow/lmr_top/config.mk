@@ -53,19 +53,36 @@ export PLACE_DENSITY = 0.55
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
 export PRE_IO_PLACEMENT_TCL = flow/lmr_top/pins.tcl
+# The top stitches its own flops into scan_in[11:0] to scan_out[11:0]; the
+# other ports pass the partitions' chains.
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 12
+
+# REPAIR
+# As in the partition: slew and capacitance keep a margin for routed nets
+# that come out longer than their estimate and for the diodes added later.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
+# The tree is built as in the partition, and after it the same steps run:
+# the constraints are read again, the SRAM clock pins are moved into their
+# window, and timing is repaired.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export PRE_CTS_TCL = flow/lmr_part/pre_cts.tcl
+export POST_CTS_TCL = flow/lmr_part/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = flow/common/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/lmr_top/routing_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/antennas.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 include flow/common/stages.mk
+$(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: flow/lmr_top/partition_antennas.tcl flow/common/routing_layers.tcl

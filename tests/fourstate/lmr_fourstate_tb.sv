@@ -24,7 +24,7 @@ module lmr_fourstate_tb;
   logic        drn_last;
   logic [7:0]  ring_in;
   logic [7:0]  ring_out;
-  logic [18:0] scan_out;
+  logic [27:0] scan_out;
 
   lmr_top dut (
     .clk        (clk),
@@ -42,7 +42,7 @@ module lmr_fourstate_tb;
     .ring_out   (ring_out),
     .scan_en    (1'b0),
     .scan_mode  (1'b0),
-    .scan_in    (19'h0),
+    .scan_in    (28'h0),
     .scan_out   (scan_out)
   );
 

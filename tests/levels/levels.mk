@@ -3,7 +3,7 @@
 # scan chain in the design, from each level's sign-off run and chain report.
 PART_SIGNOFF ?= build/signoff/lmr_part
 TOP_SIGNOFF ?= build/signoff/lmr_top
-PART_CHAINS ?= build/flow/reports/ihp-sg13g2/lmr_part/final/scan_chains.rpt
+PART_CHAINS ?= build/flow/reports/ihp-sg13g2/lmr_part/$(FLOW_VARIANT)/scan_chains.rpt
 TOP_CHAINS ?= build/flow/reports/ihp-sg13g2/lmr_top/$(FLOW_VARIANT)/scan_chains.rpt
 LEVELS_CHECK = python3 scripts/check_levels.py
 LEVELS_OUT = build/levels
