@@ -128,7 +128,7 @@ reason = "bit 135 is reserved in both descriptor beats and is ignored by the par
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the last chain passes from the clk tree to the ring_clk tree, transparent while clk is low"
+reason = "lockup latch where the last chain passes from the ring_clk tree to the clk tree, transparent while ring_clk is low"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -98,6 +98,11 @@ from = ["*write_address", "*write_data", "*status_hold"]
 reason = "held ring write and status words, taken only once the synchronized request has arrived"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the top's last chain passes from the ring_clk tree to the clk tree, transparent while ring_clk is low"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
