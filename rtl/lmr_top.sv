@@ -23,8 +23,8 @@ module lmr_top (
   // SCAN
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [18:0]  scan_in,
-  output logic [18:0]  scan_out
+  input  logic [27:0]  scan_in,
+  output logic [27:0]  scan_out
 );
 
   localparam int PARTS = 4;
@@ -337,8 +337,8 @@ module lmr_top (
     .ring_out    (ring_hop[1]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .scan_in     (scan_in[6:3]),
-    .scan_out    (scan_out[6:3]),
+    .scan_in     (scan_in[15:12]),
+    .scan_out    (scan_out[15:12]),
     .part_id     (2'd0)
   );
 
@@ -360,8 +360,8 @@ module lmr_top (
     .ring_out    (ring_hop[2]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .scan_in     (scan_in[10:7]),
-    .scan_out    (scan_out[10:7]),
+    .scan_in     (scan_in[19:16]),
+    .scan_out    (scan_out[19:16]),
     .part_id     (2'd1)
   );
 
@@ -383,8 +383,8 @@ module lmr_top (
     .ring_out    (ring_hop[3]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .scan_in     (scan_in[14:11]),
-    .scan_out    (scan_out[14:11]),
+    .scan_in     (scan_in[23:20]),
+    .scan_out    (scan_out[23:20]),
     .part_id     (2'd2)
   );
 
@@ -406,12 +406,12 @@ module lmr_top (
     .ring_out    (ring_hop[4]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
-    .scan_in     (scan_in[18:15]),
-    .scan_out    (scan_out[18:15]),
+    .scan_in     (scan_in[27:24]),
+    .scan_out    (scan_out[27:24]),
     .part_id     (2'd3)
   );
 
-  // The top's own chains are stitched at scan insertion.
-  assign scan_out[2:0] = '0;
+  // The top's own twelve chains are stitched at scan insertion.
+  assign scan_out[11:0] = '0;
 
 endmodule
