@@ -9,6 +9,8 @@ include signoff/signoff.mk
 include tests/bench/bench.mk
 include tests/fourstate/fourstate.mk
 include tests/levels/levels.mk
+include tests/scan/scan.mk
+include tests/flat/flat.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks and the partition's flow run side by side; the
@@ -49,3 +51,50 @@ test-sram-slack:
 	mkdir -p build/checks
 	SRAM_SDC=tests/cases/sram_slack_uncertainty/func.sdc $(SRAM_CHECK) > build/checks/test_sram_slack.log 2>&1; test $$? -eq 1
 	grep -q '^SRAM SLACK CHECK FAILED' build/checks/test_sram_slack.log
+
+# FULL SIGN-OFF
+# Both levels from a clean checkout to GDS, the partition's views one corner
+# a session, the sign-off command on each level, and the project's own
+# checks. Once the layouts stand, every step runs even when an earlier one
+# fails, and the target fails if any did.
+RELEASE_CORES ?= 8
+SIGNOFF_RUN_OUT = build/signoff
+SIGNOFF_CHECKS = signoff-part signoff-top flat-timing scan-shift-part scan-shift-top fourstate \
+  check-levels sram-slack check-floorplan bench bench-extra
+.PHONY: signoff signoff-layout signoff-part signoff-top
+signoff: signoff-layout
+	@failed=""; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-layout:
+	$(MAKE) -j1 --no-print-directory lmr_part-views FLOW_CORES=$(RELEASE_CORES)
+	$(MAKE) -j1 --no-print-directory lmr_top-finish FLOW_CORES=$(RELEASE_CORES)
+
+signoff-part:
+	$(SIGNOFF) run signoff/lmr_part.toml -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_part
+
+signoff-top:
+	$(SIGNOFF) run signoff/lmr_top.toml -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_top
+
+# HAND-OFF VIEWS
+# What chip integration takes from each level: GDS, netlist, the flow's
+# extracted SPEF and the mode constraints, and for the partition its LEF and
+# a Liberty view per corner. Sign-off's own extraction at every corner stays
+# in each level's sign-off run folder, under parasitics.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: signoff-layout
+	mkdir -p $(HANDOFF)/lmr_part $(HANDOFF)/lmr_top
+	for level in lmr_part lmr_top; do \
+	  results=$(FLOW_WORK)/results/ihp-sg13g2/$$level/$(FLOW_VARIANT); \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level/func.sdc constraints/$$level/bist.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(PART_RESULTS)/lmr_part.lef $(PART_RESULTS)/lmr_part_slow.lib $(PART_RESULTS)/lmr_part_typ.lib \
+	  $(PART_RESULTS)/lmr_part_fast.lib $(HANDOFF)/lmr_part/

@@ -4,7 +4,7 @@
 # the top, SCAN_BLOCKS holds the partition's netlist and SCAN_REPORT lists the
 # partition's report once for each instance, as FILE:FIRST_CHAIN.
 SCAN_OUT = build/scan
-SCAN_VARIANT ?= final
+SCAN_VARIANT ?= $(FLOW_VARIANT)
 SCAN_PART_NETLIST = build/flow/results/ihp-sg13g2/lmr_part/$(SCAN_VARIANT)/6_final.v
 SCAN_PART_REPORT = build/flow/reports/ihp-sg13g2/lmr_part/$(SCAN_VARIANT)/scan_chains.rpt
 SCAN_NETLIST ?= $(SCAN_PART_NETLIST)
@@ -19,10 +19,22 @@ SCAN_MODELS = --stdcell $(SCAN_CELLS)/sg13g2_stdcell.v --model $(SCAN_CELLS)/sg1
     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,--model $(SCAN_SRAM)/$(m).v)
 SCAN_SHIFT = python3 tests/scan/scan_shift.py $(SCAN_MODELS) --timeout $(SCAN_TIMEOUT)
 
-.PHONY: scan-shift test-scan-shift
+.PHONY: scan-shift scan-shift-part scan-shift-top test-scan-shift
 scan-shift:
 	$(SCAN_SHIFT) --out $(SCAN_OUT)/shift $(foreach n,$(SCAN_NETLIST) $(SCAN_BLOCKS),--netlist $(n)) \
 	  $(foreach r,$(SCAN_REPORT),--report $(r))
+
+scan-shift-part:
+	$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_OUT)/lmr_part
+
+# The top's own twelve chains, then the four chains of each partition from
+# top chain 12 on.
+SCAN_TOP_RESULTS = build/flow/results/ihp-sg13g2/lmr_top/$(SCAN_VARIANT)
+SCAN_TOP_REPORT = build/flow/reports/ihp-sg13g2/lmr_top/$(SCAN_VARIANT)/scan_chains.rpt
+scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_OUT)/lmr_top SCAN_NETLIST=$(SCAN_TOP_RESULTS)/6_final.v \
+	  SCAN_BLOCKS=$(SCAN_PART_NETLIST) \
+	  SCAN_REPORT="$(SCAN_TOP_REPORT) $(foreach first,12 16 20 24,$(SCAN_PART_REPORT):$(first))"
 
 # Two copies of the partition must each fail for one chain alone: chain 2 cut
 # in its middle flop, and chain 3 with its lockup latch replaced by a buffer,
