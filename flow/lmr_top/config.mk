@@ -65,15 +65,18 @@ export CAP_MARGIN = 25
 export SLEW_MARGIN = 20
 
 # CLOCK TREE
-# The tree is built as in the partition, and after it the same steps run:
-# the constraints are read again, the SRAM clock pins are moved into their
-# window, and timing is repaired.
+# After the tree the taps and partition pins are balanced
+# (flow/lmr_top/post_cts.tcl), and then the partition's steps run.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The trunks of flow/lmr_top/clock_trunk.tcl cross the strip; the tree
+# builder only grows the local trees under their taps and clock gates. A
+# buffer every 400 um, since each stage is mostly the buffer's own delay and
+# a Metal4 span of that length adds only a few picoseconds.
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/lmr_part/pre_cts.tcl
-export POST_CTS_TCL = flow/lmr_part/post_cts.tcl
+export PRE_CTS_TCL = flow/lmr_top/pre_cts.tcl
+export POST_CTS_TCL = flow/lmr_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
@@ -84,5 +87,5 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 include flow/common/stages.mk
-$(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl flow/lmr_top/clock_trunk.tcl flow/lmr_top/clock_balance.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: flow/lmr_top/partition_antennas.tcl flow/common/routing_layers.tcl
