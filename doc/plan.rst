@@ -494,5 +494,26 @@ edge, and the ring and scan ports on the south edge with ``clk`` and
 ``rst_n`` at its centre. TopMetal2 straps carry power onto the partitions'
 TopMetal1.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition's tree is built by the tree builder from its clock pins,
+with a buffer every 200 um and clusters of at most 8; after it each bank's
+clock pins move to the tree net that puts them 0.03 to 0.12 ns ahead of
+the mean register arrival and no later than the bank's own pipeline.
+
+The top's strip is 8.2 mm long, too long for one H-tree. Each clock gets a
+trunk of its own 300 um up the strip: a binary tree of ``sg13g2_buf_16``
+from the port to the strip's centre and on to 16 taps 515 um apart, with
+equal buffers and wire on every path and a repeater at least every 520 um.
+The four second-level nodes stand under the partitions' centre columns,
+and each partition's clock pin hangs from its node through a branch of its
+own. Clock gates join the nearest tap, registers and SRAMs a net one buffer
+below it, and the tree builder grows only the local trees under those nets.
+After the tree, whole buffers at the head of each tap's groups, of each
+partition pin and of the SRAM pins bring them to the latest group, a
+partition pin aiming at that time less the insertion inside the partition
+(the midpoint of its view's clock tree paths).
+
 The port budgets, the clock insertion split, the SRAM read and write
 budgets and the IR split are derived in Timing and power budgets.
