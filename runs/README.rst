@@ -87,5 +87,51 @@ with ideal clocks. Area is the core.
      - 0.00
      - +0.02 (fast)
      - 0
-     - 0 router; deck partly run: NW.d 6647, NW.c 12, NW.f 8
+     - 0 router; deck partly run; the NW.d 6647, NW.c 12 and NW.f 8 that
+       stood here came from the earlier run's report (``lmr_part_freeze``)
      - 2007.36 x 1338.12 um, 52%
+   * - lmr_part_freeze
+     - lmr_part, freeze candidate
+     - sign-off, one extra DRC deck unfinished
+     - +0.65
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0 router; eight decks clean
+     - 2007.36 x 1338.12 um, 52%
+   * - lmr_top_clock
+     - lmr_top, stock tree
+     - clock tree
+     - -0.64
+     - not read
+     - -0.36
+     - not run
+     - not run
+     - 8241.60 x 1712.34 um core
+   * - lmr_top_clock
+     - lmr_top, trunks and two balancing rounds
+     - clock tree
+     - -0.07
+     - -0.07
+     - -0.29
+     - not run
+     - not run
+     - 8241.60 x 1712.34 um core
+   * - lmr_top_route
+     - lmr_top, Metal3 derated by 0.5
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 77 tiles, 109 tracks
+     - not run
+     - 8241.60 x 1712.34 um core
+   * - lmr_top_route
+     - lmr_top, Metal3 0.25 and Metal5 0.1
+     - GDS (flow's report)
+     - +0.21 (global route +0.009)
+     - 0.00
+     - -0.12 (flow constraints)
+     - 0
+     - 0 router, 0 antenna
+     - 8241.60 x 1712.34 um core, 88% with the partitions

@@ -12,6 +12,7 @@ export SYNTH_CANONICALIZE_TCL = flow/lmr_top/synth_canonicalize.tcl
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/lmr_part.lef
 export ADDITIONAL_SLOW_LIBS += $(PARTITION_VIEWS)/lmr_part_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PARTITION_VIEWS)/lmr_part_fast.lib
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/6_final.gds
 
 # CORNERS
 # Synthesis maps against the slow kit views alone, so that it does not wait

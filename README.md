@@ -10,22 +10,27 @@ two-port SRAM banks. The host drains the image as a read-and-clear stream.
 The design is for IHP SG13G2 at 100 MHz, with 19 SRAM macros, memory BIST
 and scan.
 
-![lmr_top after detailed placement](runs/lmr_top_place.png)
+![lmr_top routed](runs/lmr_top_route.png)
 
-The top after detailed placement: four partitions in one row over the
-logic strip, with the event FIFO and the crystal table under the bank
-columns (run `lmr_top_place`).
+The routed top: four partitions in one row over the logic strip, with the
+event FIFO and the crystal table under the bank columns (run
+`lmr_top_route`).
 
 ## Status
 
-Both levels are placed at full size, and the partition is routed to GDS
-with its four scan chains stitched. The design is **not signed off**. The
-partition's whole `signoff run` has run once on its routed database. It
-passed every check but `constrained` (one scan port's crossing, since fixed
-in its constraints and not yet run again) and `drc` (6,667 N-well markers
-along the banks' pin edges, not yet diagnosed), and these stand in
-`signoff/pending`. The top has no clock tree, scan chains or routing yet. Figures marked as from the partition alone leave out the
-top's share of a flat limit.
+RTL is frozen at commit 5a20e4e (`rtl/` has not changed since). Both levels
+are routed to GDS from committed files at flow variant `freeze`, with all 28
+scan chains stitched. The design is **not signed off**: the open items
+stand in `signoff/pending` with their figures, and the table below names
+the run behind each figure. The partition's whole sign-off run has passed
+every check it finished; one extra DRC deck was still running. The top's
+whole sign-off run had started on its routed database and not finished at
+this commit, so flat timing, which reads its parasitics, has not run on the
+routed top. Known misses at the top: the flat skew (its own registers spread
+0.95 ns), slews on the diodes of nets that partitions drive and the fanout
+of some first tree buffers, hold on the first flop of a chain and one SRAM
+input in the flow's constraints, and IR hotspots in the flow's analysis. Figures marked as from the partition alone
+leave out the top's share of a flat limit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,19 +39,21 @@ top's share of a flat limit.
 | first kernel slot at port B | 9 cycles | 8 | `make bench-latency`, d204842 |
 | testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants`, 9a3e7e4 |
 | testbench mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants`, 9a3e7e4 |
-| partition setup, slow corner | 0 ns | +0.72 ns (sign-off on the routed partition) | `lmr_part_route`, a0ba860 |
-| partition hold, fast corner | 0 ns | +0.02 ns (sign-off on the routed partition) | `lmr_part_route`, a0ba860 |
-| top setup, slow corner | WNS >= -0.5 ns at placement | +0.47 ns at placement | `lmr_top_place_ports`, 69a7232 |
-| SRAM paths, function mode | 0.5 ns setup slack | 1.10 ns (partition, global route) | `make sram-slack`, e737ac9 |
-| partition utilization | 52% | 52% | `lmr_part_route` |
+| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, 5a20e4e |
+| partition setup, slow corner | 0 ns | +0.646 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
+| partition hold, fast corner | 0 ns | +0.055 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
+| top setup and hold | 0 ns | setup +0.21 ns, hold -0.12 ns (flow's report, flow constraints); sign-off run not finished | `lmr_top_route`, 694e5b9 |
+| SRAM paths, function mode | 0.5 ns setup slack | partition 1.10 ns at global route; flat: not yet run on the routed top | `make sram-slack`, e737ac9 |
+| partition utilization | 52% | 52% | `lmr_part_freeze` |
 | partition aspect | 3:2 | 1.500 | `lmr_part_grt` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| insertion delay, flat | 5.1 ns | 1.49 ns, partition alone; top has no tree | `lmr_part_route` |
-| skew, flat | 0.7 ns | 0.19 ns, partition alone | `lmr_part_route` |
-| SRAM clock pins early, at most 0.2 ns | 0 to 0.2 ns | two bank pins 0.22 and 0.23 ns early | `lmr_part_route` |
-| static IR drop, both levels | 3% (1.5% each) | partition 0.07% on VDD; top not measured | partition sign-off `ir`, `lmr_part_route` |
-| scan chain lengths | within 10% | partition 612 to 613 flops; top not stitched | `lmr_part_route` |
-| router violations, partition | 0 | 0 | `lmr_part_route` |
+| insertion delay, flat | 5.1 ns | 4.90 ns latest top register at the tree stage (placement estimate); flat: not yet run on the routed top | `lmr_top_clock` |
+| skew, flat | 0.7 ns | missed: the top's registers alone spread 0.95 ns (1% to 99%) at the tree stage | `lmr_top_clock` |
+| SRAM clock pins early, at most 0.2 ns | 0 to 0.2 ns | partition: within (sign-off `clocks`); top: 0.11 to 0.28 ns ahead of the mean at the tree stage | `lmr_part_freeze`, `lmr_top_clock` |
+| static IR drop, both levels | 3% per rail | partition 0.058% VDD, 0.060% VSS (sign-off); top: 6.98% VDD worst in the flow's own analysis, sign-off not finished | `lmr_part_freeze`, `lmr_top_route` |
+| scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `lmr_top_clock` |
+| scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top`, 694e5b9 |
+| router and antenna violations | 0 | 0 and 0 at both levels | `lmr_part_freeze`, `lmr_top_route` |
 
 ## Layout of the repository
 
@@ -66,15 +73,20 @@ top's share of a flat limit.
 
 The project needs the machine's `signoff` command (the sign-off: only
 SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2
-kit in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, OpenROAD, KLayout
-and Python 3.
+kit in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog,
+OpenSTA, OpenROAD, KLayout and Python 3.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through detailed placement with the floorplan and grid checks, the partition's views, and early sign-off runs on both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the four-state run and the level checks' failing cases, the partition flow through detailed placement with the floorplan and grid checks, the partition's views, and early sign-off runs on both levels |
 | `make bench` | the testbench's runs on the RTL, with their figures |
 | `make bench-extra` | `LANES` = 2, stuck-bit BIST and first-slot latency runs |
 | `make lmr_part-place`, `make lmr_top-place` | a level through detailed placement |
 | `make check-floorplan`, `make sram-slack` | the project's floorplan and SRAM slack checks |
+| `make fourstate`, `make scan-shift-part`, `make scan-shift-top` | the four-state run in Icarus, and the scan shift simulation of each level's routed netlist |
+| `make flat-timing` | flat timing across both levels in every mode and corner, with insertion, skew and SRAM slack |
+| `make check-levels` | IR drop of both levels summed per rail, and the balance of all 28 chains |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's views, the sign-off command on each level and every check above |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints for integration |
