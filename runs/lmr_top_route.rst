@@ -75,5 +75,44 @@ and its supply model; they are not sign-off's figures:
   of 0.07% and 0.04%, so a few places of the grid carry it.
 - Area: ``Design area 12355309 um^2 88% utilization``, partitions included.
 
-The top's whole sign-off run was started on this database; its outcome and
-the flat timing are recorded once they finish.
+Flat timing
+-----------
+
+``make flat-timing`` on both routed netlists, each partition copy with the
+partition's sign-off SPEF and the top with the top's (nine sessions, 117 to
+145 s each, every driver annotated). Its own lines at the slow corner::
+
+   FAIL  func slow_1p08V_125C setup: worst -0.319 ns from u_ctrl.bist_state[0]$_DFFE_PN0P_/Q to u_broadcast.g_part[1].valid_q$_DFF_PN0_/D, total -3.394 ns over 31 endpoints
+   PASS  func slow_1p08V_125C hold: worst 0.032 ns from u_evt_fifo.write_data[38]$_DFF_PN0_/Q to u_evt_fifo.u_fifo1.u_sram/B_DIN[6], total 0.000 ns over 0 endpoints
+   PASS  func slow_1p08V_125C insertion clk: 16466 sinks, early 3.250 to late 4.569 ns (limit 5.1), latest u_broadcast.g_part[2].data_q[130]$_DFF_PN0_/CLK
+   FAIL  func slow_1p08V_125C skew clk: 0.930 ns (limit 0.7) from 3.421 at u_part0/g_bank[1].u_pipe.u_bank.u_sram/B_BIST_CLK to 4.351 at u_broadcast.g_part[2].data_q[130]$_DFF_PN0_/CLK, late less early 1.319, report_clock_skew 1.959
+   PASS  func slow_1p08V_125C skew ring_clk: 0.229 ns (limit 0.7) from 3.471 at ring_out[4]$_DFF_PN0_/CLK to 3.700 at u_part2/u_station.u_status_request_sync.first_stage$_DFF_PN0_/CLK, late less early 0.587, report_clock_skew 0.650
+   PASS  func slow_1p08V_125C sram: 19 macros, worst 1.318 ns at u_part3/g_bank[2].u_pipe.u_bank.u_sram out_of (limit 0.5), 0 paths short
+
+At the typical corner hold is -0.037 ns and the ``clk`` skew 0.712 ns; at
+the fast corner hold is -0.054 ns over 3 to 5 endpoints, all FIFO write
+data into ``u_evt_fifo.u_fifo1.u_sram``, and the skew 0.575 ns.
+
+Diagnosis: the setup misses end on the broadcast registers that feed the
+partitions, and the latest ``clk`` sink is one of them
+(``u_broadcast.g_part[2].data_q[130]`` at 4.35 ns). Sign-off's ``clocks``
+check names the same register for the port-register skew (0.631 ns against
+0.5 ns). The broadcast registers sit behind their clock gates at the far end
+of the tap groups that the balancing raised to the latest group, so the
+latest group sets both the skew and the setup misses into them. Lowering
+that group, rather than raising the others to it, is the next change to the
+balancing, together with hold buffers on the FIFO's write data.
+
+Sign-off
+--------
+
+``signoff run signoff/lmr_top.toml -j 8 -D variant=freeze`` was still
+running when this was written. Finished by then: ``design``, ``size``,
+``equiv``, ``bench``, ``antenna``, ``coverage``, ``placement``,
+``gatesim``, ``power``, ``constrained``, ``exceptions``, ``sdc`` and
+``macros`` passed; ``structure`` failed only on two pending rows that
+nothing now fails under, which are removed; ``crossings`` found the 16 scan
+feed-throughs to the partitions unlisted in function and BIST modes, which
+now have a ``[[crossing]]`` entry (a crossings-only run then passed every
+item but the stale pending row, also removed); ``clocks`` failed on port
+register skew and one clock slew (``signoff/pending``).

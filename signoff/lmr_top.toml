@@ -97,6 +97,13 @@ scheme = "qualified"
 from = ["*write_address", "*write_data", "*status_hold"]
 reason = "held ring write and status words, taken only once the synchronized request has arrived"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func", "bist"]
+reason = "the chain inputs that pass to the partitions carry nothing in function and BIST modes: the tester holds them still and scan_en = 0 keeps them from every flop; shift mode times them on clk or ring_clk"
+
 # SCAN
 [[allow]]
 what = "latch"

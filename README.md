@@ -25,11 +25,11 @@ stand in `signoff/pending` with their figures, and the table below names
 the run behind each figure. The partition's whole sign-off run has passed
 every check it finished; one extra DRC deck was still running. The top's
 whole sign-off run had started on its routed database and not finished at
-this commit, so flat timing, which reads its parasitics, has not run on the
-routed top. Known misses at the top: the flat skew (its own registers spread
-0.95 ns), slews on the diodes of nets that partitions drive and the fanout
-of some first tree buffers, hold on the first flop of a chain and one SRAM
-input in the flow's constraints, and IR hotspots in the flow's analysis. Figures marked as from the partition alone
+this commit; flat timing ran on its extracted parasitics. Known misses at the
+top: flat setup (-0.32 ns) and hold (-0.05 ns), the flat skew on `clk`
+(0.93 ns), port-register skew and one clock slew in sign-off's `clocks`,
+slews on the diodes of nets that partitions drive and the fanout of some
+first tree buffers, and IR hotspots in the flow's analysis. Figures marked as from the partition alone
 leave out the top's share of a flat limit.
 
 | target | limit | measured | run, commit |
@@ -42,13 +42,13 @@ leave out the top's share of a flat limit.
 | no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, 5a20e4e |
 | partition setup, slow corner | 0 ns | +0.646 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
 | partition hold, fast corner | 0 ns | +0.055 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
-| top setup and hold | 0 ns | setup +0.21 ns, hold -0.12 ns (flow's report, flow constraints); sign-off run not finished | `lmr_top_route`, 694e5b9 |
-| SRAM paths, function mode | 0.5 ns setup slack | partition 1.10 ns at global route; flat: not yet run on the routed top | `make sram-slack`, e737ac9 |
+| setup and hold, flat across both levels | 0 ns | setup -0.319 ns at the slow corner (31 endpoints, into `u_broadcast`); hold +0.032 slow, -0.037 typical, -0.054 ns fast (FIFO data into its macro) | `make flat-timing`, 291f2c8 |
+| SRAM paths, function mode | 0.5 ns setup slack | 1.318 ns, all 19 macros, flat at the slow corner | `make flat-timing`, 291f2c8 |
 | partition utilization | 52% | 52% | `lmr_part_freeze` |
 | partition aspect | 3:2 | 1.500 | `lmr_part_grt` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| insertion delay, flat | 5.1 ns | 4.90 ns latest top register at the tree stage (placement estimate); flat: not yet run on the routed top | `lmr_top_clock` |
-| skew, flat | 0.7 ns | missed: the top's registers alone spread 0.95 ns (1% to 99%) at the tree stage | `lmr_top_clock` |
+| insertion delay, flat | 5.1 ns | `clk` 3.25 to 4.57 ns, `ring_clk` 3.30 to 3.89 ns (slow) | `make flat-timing`, 291f2c8 |
+| skew, flat | 0.7 ns | missed on `clk`: 0.930 ns slow, 0.712 ns typical, 0.575 ns fast; `ring_clk` 0.229 ns | `make flat-timing`, 291f2c8 |
 | SRAM clock pins early, at most 0.2 ns | 0 to 0.2 ns | partition: within (sign-off `clocks`); top: 0.11 to 0.28 ns ahead of the mean at the tree stage | `lmr_part_freeze`, `lmr_top_clock` |
 | static IR drop, both levels | 3% per rail | partition 0.058% VDD, 0.060% VSS (sign-off); top: 6.98% VDD worst in the flow's own analysis, sign-off not finished | `lmr_part_freeze`, `lmr_top_route` |
 | scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `lmr_top_clock` |
