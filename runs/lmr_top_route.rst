@@ -93,15 +93,15 @@ At the typical corner hold is -0.037 ns and the ``clk`` skew 0.712 ns; at
 the fast corner hold is -0.054 ns over 3 to 5 endpoints, all FIFO write
 data into ``u_evt_fifo.u_fifo1.u_sram``, and the skew 0.575 ns.
 
-Diagnosis: the setup misses end on the broadcast registers that feed the
-partitions, and the latest ``clk`` sink is one of them
+Reading of the paths: the setup misses end on the broadcast registers that
+feed the partitions, and the latest ``clk`` sink is one of them
 (``u_broadcast.g_part[2].data_q[130]`` at 4.35 ns). Sign-off's ``clocks``
 check names the same register for the port-register skew (0.631 ns against
-0.5 ns). The broadcast registers sit behind their clock gates at the far end
-of the tap groups that the balancing raised to the latest group, so the
-latest group sets both the skew and the setup misses into them. Lowering
-that group, rather than raising the others to it, is the next change to the
-balancing, together with hold buffers on the FIFO's write data.
+0.5 ns). These registers sit behind their own clock gates, and the
+balancing levels only the mean of each tap's gated group, so a gate whose
+tree is deeper than the rest of its group stays late; this has not been
+checked gate by gate. Balancing each gate's output net as a group of its
+own, and hold buffers on the FIFO's write data, are the next changes.
 
 Sign-off
 --------
