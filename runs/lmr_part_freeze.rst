@@ -59,12 +59,24 @@ folder. Worst slack from its timing reports:
      - +0.223
      - +0.055
 
-Every check up to ``gatesim``, ``rtl`` and ``mutants`` passed, among them
-``clocks`` (the bank clock pins now within their window), ``constrained``
-(``scan_in[3]`` now timed on ``ring_clk``), ``slack``, ``ir``, ``lvs`` and
-``equiv``. The DRC decks front, back, wells and five of the six extra decks
-came back with no marker; the last extra deck was still running when this
-was written.
+The run took 16,257 s, almost all of it in the last extra DRC deck. Its
+closing line::
+
+   SIGNOFF FAIL lmr_part (not signed off): 27 passed; failed: drc, record; not applicable: frozen, rebuilt, levels, goals, faults
+
+Every check passed, among them ``clocks`` (the bank clock pins now within
+their window), ``constrained`` (``scan_in[3]`` now timed on ``ring_clk``),
+``slack``, ``ir``, ``lvs``, ``equiv``, ``gatesim`` and ``mutants``, except
+these two:
+
+- ``drc``: all decks came back with no marker; it failed only on the two
+  pending rows that nothing failed under any more, which are removed::
+
+     fail pending/rule/NW.*: nothing fails under the pending row lmr_part:drc:rule/NW.*: remove the row
+     fail pending/*: nothing fails under the pending row lmr_part:drc: remove the row
+
+- ``record``: ``runs/signoff.csv`` had no row for the partition. A run with
+  ``--record`` writes it.
 
 The N-well markers
 ------------------

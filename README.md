@@ -22,8 +22,9 @@ RTL is frozen at commit 5a20e4e (`rtl/` has not changed since). Both levels
 are routed to GDS from committed files at flow variant `freeze`, with all 28
 scan chains stitched. The design is **not signed off**: the open items
 stand in `signoff/pending` with their figures, and the table below names
-the run behind each figure. The partition's whole sign-off run has passed
-every check it finished; one extra DRC deck was still running. The top's
+the run behind each figure. The partition's whole sign-off run passed every
+check but two: `drc`, which was clean and failed only on two stale pending
+rows, since removed, and `record`, for want of a row in `runs/signoff.csv`. The top's
 whole sign-off run had started on its routed database and not finished at
 this commit; flat timing ran on its extracted parasitics. Known misses at the
 top: flat setup (-0.32 ns) and hold (-0.05 ns), the flat skew on `clk`
