@@ -1,6 +1,10 @@
 Runs
 ====
 
+``signoff.csv`` is written by ``signoff run --record`` and holds the main
+figures that later sign-off runs must stay within 2% of; the partition's
+row comes from its freeze run.
+
 One row for each run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with the flow's 5% derates; before the clock tree it is taken
 with ideal clocks. Area is the core.
