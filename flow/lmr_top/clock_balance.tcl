@@ -1,7 +1,10 @@
 # The local trees under the trunk's taps come out with different depths,
-# which left 0.5 ns between taps. Each group of registers that hangs from one
-# trunk net, and each partition clock pin, is delayed by buffers at the head
-# of its net until it meets the latest group. A partition pin aims at the
+# which left 0.5 ns between taps. Each group of registers, and each partition
+# clock pin, is delayed by buffers at its head until it meets the latest
+# group. A group is a clock gate's registers, delayed at the gate's clock pin,
+# or the ungated registers under one trunk net, delayed at that net. (Groups
+# of whole taps, gates and all, left 0.55 ns between gates on the first
+# routed top.) A partition pin aims at the
 # registers less the insertion inside the partition, which its view gives as
 # the midpoint of its shortest and longest clock tree path. The SRAM clock
 # pins get the same treatment, since flow/lmr_part/sram_clock.tcl can only
@@ -49,6 +52,35 @@ proc ::balance_trunk_net {net port} {
     set net [$input getNet]
   }
   return NULL
+}
+
+# The group that a register clock pin is levelled with: the first clock gate
+# above it, whose clock pin can be delayed alone, or else the trunk net that
+# its local tree hangs from
+proc ::balance_group {net port} {
+  set gate ""
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[string match ${port}_trunk_net_* [$net getName]]} {
+      return [expr {$gate eq "" ? [list net [$net getName]] : [list gate $gate]}]
+    }
+    set driver [::balance_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {$gate eq "" && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set gate [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
 }
 
 # Buffers ahead of every load of a net but the trunk's own buffers, since a
@@ -131,7 +163,9 @@ foreach port {clk ring_clk} {
   set inside [::balance_view_insertion $balance_lib $port]
   set target ""
   foreach {pass step} {0 0.16 1 0.14 2 0.12 3 0.10} {
-    estimate_parasitics -placement
+    if {![info exists ::balance_extracted]} {
+      estimate_parasitics -placement
+    }
 
     # GROUPS
     set groups [dict create]
@@ -147,11 +181,11 @@ foreach port {clk ring_clk} {
       if {[string match RM_IHPSG13* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
-      set trunk [::balance_trunk_net [$iterm getNet] $port]
-      if {$trunk eq "NULL"} {
+      set group [::balance_group [$iterm getNet] $port]
+      if {![llength $group]} {
         continue
       }
-      dict lappend groups [$trunk getName] [get_property $pin arrival_max_rise]
+      dict lappend groups $group [get_property $pin arrival_max_rise]
     }
     dict for {net arrivals} $groups {
       dict set groups $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -194,12 +228,18 @@ foreach port {clk ring_clk} {
 
     # DELAYS
     set added 0
-    dict for {net mean} $groups {
+    dict for {group mean} $groups {
       set count [expr {int(floor(($target - $mean) / $step))}]
-      if {$count > 0} {
-        ::balance_delay $balance_block $balance_master [$balance_block findNet $net] $count
-        incr added $count
+      if {$count <= 0} {
+        continue
       }
+      lassign $group kind name
+      if {$kind eq "gate"} {
+        ::balance_pin_chain $balance_block $balance_master [list [[$balance_block findInst $name] findITerm CLK]] $count
+      } else {
+        ::balance_delay $balance_block $balance_master [$balance_block findNet $name] $count
+      }
+      incr added $count
     }
     dict for {pin arrival} $partitions {
       set count [expr {int(floor(($target - $inside - $arrival) / $step))}]
@@ -221,4 +261,6 @@ foreach port {clk ring_clk} {
       $port $pass [dict size $groups] $spread $target $inside $added]
   }
 }
-estimate_parasitics -placement
+if {![info exists ::balance_extracted]} {
+  estimate_parasitics -placement
+}

@@ -80,6 +80,81 @@ proc ::trunk_prune {block prefix} {
   }
 }
 
+proc ::trunk_centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc ::trunk_nearest {taps x} {
+  set best 0
+  for {set k 1} {$k < [llength $taps]} {incr k} {
+    if {abs([lindex $taps $k 0] - $x) < abs([lindex $taps $best 0] - $x)} {
+      set best $k
+    }
+  }
+  return $best
+}
+
+# CLOCK GATE CLONES
+# A gate's registers may spread over several taps: the broadcast registers of
+# one partition lie along its 2 mm of input pins, and their single gate and
+# tree put 0.43 ns between them. Each tap that holds registers of a gate gets
+# a copy of the gate of its own, with the same enable and test inputs, on the
+# tap net and at the centre of its registers, which the copy then drives.
+# The gate that the RTL made keeps the tap with the most registers.
+set ::trunk_clones 0
+proc ::trunk_gate {block gate clock_iterm taps} {
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  if {$gated ne "NULL"} {
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        dict lappend groups [::trunk_nearest $taps [::trunk_centre_x [$load getInst]]] $load
+      }
+    }
+  }
+  if {[dict size $groups] == 0} {
+    $clock_iterm connect [lindex $taps [::trunk_nearest $taps [::trunk_centre_x $gate]] 1]
+    return
+  }
+  set order [lsort -decreasing -integer -index 1 [lmap {tap loads} $groups {list $tap [llength $loads]}]]
+  set first 1
+  foreach entry $order {
+    set tap [lindex $entry 0]
+    set loads [dict get $groups $tap]
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    if {$first} {
+      $clock_iterm connect [lindex $taps $tap 1]
+      $gate setLocation $x $y
+      set first 0
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap_$::trunk_clones"]
+    set net [odb::dbNet_create $block "[$gated getName]_tap_$::trunk_clones"]
+    incr ::trunk_clones
+    $net setSigType CLOCK
+    foreach pin {GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect [lindex $taps $tap 1]
+    [$clone findITerm GCLK] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+  }
+}
+
 set trunk_clock_nets {}
 dict for {port delays} $trunk_clocks {
   lassign $delays tap_delay register_delay branch_length
@@ -154,18 +229,10 @@ dict for {port delays} $trunk_clocks {
   set register_names [lmap net $register_nets {$net getName}]
   foreach iterm $sinks {
     set inst [$iterm getInst]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set best 0
-    for {set k 1} {$k < [llength $taps]} {incr k} {
-      if {abs([lindex $taps $k 0] - $x) < abs([lindex $taps $best 0] - $x)} {
-        set best $k
-      }
-    }
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      $iterm connect [lindex $taps $best 1]
+      ::trunk_gate $trunk_block $inst $iterm $taps
     } else {
-      $iterm connect [lindex $register_nets $best]
+      $iterm connect [lindex $register_nets [::trunk_nearest $taps [::trunk_centre_x $inst]]]
     }
   }
   ::trunk_prune $trunk_block $prefix
@@ -177,8 +244,8 @@ dict for {port delays} $trunk_clocks {
       incr loaded
     }
   }
-  puts [format "clock trunk %s: %d sinks on %d tap nets, %d partition pins, delays of %d and %d buffers, branch of %d" \
-    $port [llength $sinks] $loaded [llength $partition_pins] $tap_delay $register_delay $branch_length]
+  puts [format "clock trunk %s: %d sinks on %d tap nets, %d partition pins, delays of %d and %d buffers, branch of %d, %d clock gate copies so far" \
+    $port [llength $sinks] $loaded [llength $partition_pins] $tap_delay $register_delay $branch_length $::trunk_clones]
 }
 
 # GATED NETS

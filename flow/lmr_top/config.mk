@@ -88,5 +88,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 include flow/common/stages.mk
-$(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl flow/lmr_top/clock_trunk.tcl flow/lmr_top/clock_balance.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl flow/lmr_top/clock_trunk.tcl flow/lmr_top/clock_balance.tcl \
+  flow/lmr_top/clock_fanout.tcl flow/lmr_top/partition_outputs.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: flow/lmr_top/partition_antennas.tcl flow/common/routing_layers.tcl

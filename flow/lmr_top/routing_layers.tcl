@@ -14,3 +14,11 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal5 0.1
 
 source flow/lmr_top/partition_antennas.tcl
+
+# Repair at global route keeps wider margins than at placement. On the first
+# routed top, nets that passed at global route with margins of 20% (slew)
+# and 25% (capacitance) came out at sign-off extraction up to 16% over their
+# limits: a 4.7 mm scan-out net at 1,398 fF against 1,200, and the FIFO
+# macro's data pins at 0.63 ns against 0.60.
+set ::env(SLEW_MARGIN) 40
+set ::env(CAP_MARGIN) 40
