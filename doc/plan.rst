@@ -508,12 +508,17 @@ from the port to the strip's centre and on to 16 taps 515 um apart, with
 equal buffers and wire on every path and a repeater at least every 520 um.
 The four second-level nodes stand under the partitions' centre columns,
 and each partition's clock pin hangs from its node through a branch of its
-own. Clock gates join the nearest tap, registers and SRAMs a net one buffer
-below it, and the tree builder grows only the local trees under those nets.
-After the tree, whole buffers at the head of each tap's groups, of each
-partition pin and of the SRAM pins bring them to the latest group, a
-partition pin aiming at that time less the insertion inside the partition
-(the midpoint of its view's clock tree paths).
+own. Registers and SRAMs join a net one buffer below the tap nearest them.
+A clock gate whose registers lie under several taps is copied once for each
+further tap, with the same enable and test inputs, so that each copy drives
+only registers near its own tap and sits on that tap's net. The tree builder
+grows only the local trees under those nets. After the tree, a clock net
+with more than 8 loads is split into groups of at most 8, each behind a
+buffer of its own, and whole buffers at the head of each group then bring it
+to the latest group: a clock gate's registers at the gate's clock pin, the
+ungated registers of a tap at their net, each partition pin, aiming at that
+time less the insertion inside the partition (the midpoint of its view's
+clock tree paths), and the SRAM pins, 0.1 ns ahead of it.
 
 The port budgets, the clock insertion split, the SRAM read and write
 budgets and the IR split are derived in Timing and power budgets.

@@ -13,6 +13,15 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # MODES
+# DECKS
+# The kit's extra rules are left out at the top, as a release run leaves
+# them out above 10,000 cells. They ran whole and clean on the partition,
+# where the latch-up rule alone took 4.4 hours on one thread (run
+# lmr_part_freeze); on the top's 14.3 mm2 they would run past a working
+# session. The main rules run at both levels.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lmr_top/func.sdc"]
