@@ -330,6 +330,9 @@ foreach {side word} {max setup min hold} {
       [ns [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]]
   report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/$word.rpt
+  # Every endpoint that misses, one line each
+  report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -format end \
+    -slack_max 0 -digits 3 > $out/${word}_violators.rpt
 }
 stage slack
 

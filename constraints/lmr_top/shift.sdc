@@ -83,3 +83,18 @@ set_output_delay {*}$ring_clock -min -0.35 $partition_ring_scan_inputs
 # has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# clk and ring_clk are asynchronous. In shift mode every scan flop takes SCD,
+# since scan_en is 1, so a functional crossing into a register's D pin
+# captures nothing; the cells' Liberty times D whatever SCE is. Those paths
+# lose their hold check, as in function mode, and keep their setup check at
+# the shift period. A chain's own change of clock ends on an SCD pin behind a
+# lockup latch and keeps its hold check. Flat timing across both levels
+# (make flat-timing, variant close) read these crossings in the partitions'
+# ring stations at up to -0.41 ns of hold, once the top's ring_clk tree came
+# 0.7 ns after its clk tree.
+set ring_clk_d_pins [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == D"]
+set clk_d_pins [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk] -to $ring_clk_d_pins
+set_false_path -hold -from [get_clocks ring_clk] -to $clk_d_pins

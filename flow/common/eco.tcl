@@ -1,26 +1,29 @@
 # ECO ON THE ROUTED DATABASE
 # Mends what the extracted parasitics show on a routed level, with no new
 # placement and no new tree: slew, capacitance and fanout, setup and hold,
-# and, through the level's own ECO_TCL hook, whatever else it needs (the top
-# levels its clock groups again). Every cell that was placed stays where it
+# and, through an optional ECO_TCL hook, whatever else a level needs. Every
+# cell that was placed stays where it
 # is; only new and resized cells move, and only the nets whose pins changed
 # lose their wires and are routed again.
 #
 # Runs in the results folder of an ECO variant that flow/flow.mk has filled
-# with a copy of the routed variant: reads 6_final.odb and the flow's
-# extracted 6_final.spef there and writes 6_1_fill.odb and 6_1_fill.sdc, from
-# which the stock final report and GDS steps go on.
+# with a copy of the routed variant: reads 6_final.odb and the parasitics
+# that flow/common/eco_parasitics.tcl extracted from it for each corner, and
+# writes 6_1_fill.odb and 6_1_fill.sdc, from which the stock final report
+# and GDS steps go on.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set eco_block [ord::get_db_block]
-puts "eco: before, setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+puts "eco: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::env(REPORTS_DIR)/eco_before_electrical.rpt
 
 # The connections of every net, with each pin's cell, master and place, so
@@ -46,11 +49,11 @@ proc ::eco_pins {block} {
 
 remove_fillers
 set eco_before [::eco_pins $eco_block]
-set eco_locked {}
+set eco_locked [dict create]
 foreach inst [$eco_block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend eco_locked [$inst getName]
+    dict set eco_locked [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -60,11 +63,21 @@ if {[env_var_exists_and_non_empty ECO_TCL]} {
 }
 repair_design_helper
 repair_timing_helper
+# A resized cell may have grown into its neighbours, so it moves too.
+set eco_resized 0
+dict for {name master} $eco_locked {
+  set inst [$eco_block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr eco_resized
+  }
+}
+puts "eco: $eco_resized resized cells free to move"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-foreach name $eco_locked {
+dict for {name master} $eco_locked {
   set inst [$eco_block findInst $name]
   if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
@@ -107,5 +120,8 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+puts "eco: after, on the repair's own estimates for the nets it changed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
