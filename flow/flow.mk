@@ -53,8 +53,10 @@ lmr_top-place: lmr_part-abstract
 	$(TOP_FLOW) place
 
 # ECO
-# The routed top is mended on its routed database by flow/common/eco.tcl, on
-# parasitics extracted as sign-off extracts them, in a variant of its own
+# The routed top is mended on its routed database by flow/common/eco.tcl,
+# with the top's own step flow/lmr_top/eco.tcl (the VDD rail on the
+# partitions' edge), on parasitics extracted as sign-off extracts them, in a
+# variant of its own
 # that starts as a copy of the routed one, so that the routed variant stays
 # as it was routed. The stock final report and GDS steps then run on the
 # result. The ECO repairs to margins of 0.05 ns; the flow's hold margin of
@@ -66,13 +68,15 @@ TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/lmr_top/config.mk FLOW_VARIANT=$(TOP_E
 .PHONY: lmr_top-eco
 lmr_top-eco: lmr_top-finish
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl \
+  flow/lmr_top/eco.tcl
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp -p $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=7_eco_parasitics
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.05
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_TCL=flow/lmr_top/eco.tcl \
+	  SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.05
 	$(TOP_ECO_FLOW) do-6_report do-gds
 
 # Any other ORFS target of either level, such as lmr_part-cts or
