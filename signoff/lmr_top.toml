@@ -2,9 +2,13 @@ include = "signoff/lmr_top.limits.toml"
 design = "designs/lmr_top.json"
 patience = 3
 
+# The top that sign-off reads is the one that the routed-database ECO wrote,
+# in the variant's ECO variant (flow/flow.mk); -D eco= reads the routed
+# variant itself.
 [vars]
 variant = "base"
-results = "build/flow/results/ihp-sg13g2/lmr_top/$variant"
+eco = "_eco"
+results = "build/flow/results/ihp-sg13g2/lmr_top/$variant$eco"
 part = "build/flow/results/ihp-sg13g2/lmr_part/$variant"
 
 [files]
