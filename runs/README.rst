@@ -139,3 +139,12 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna
      - 8241.60 x 1712.34 um core, 88% with the partitions
+   * - lmr_top_close
+     - lmr_top, variant close_eco (ECO on close)
+     - sign-off, routed and ECO
+     - -0.119 (sign-off, slow)
+     - -0.484
+     - met
+     - 0
+     - 0 router, 0 antenna; deck results in the run
+     - 8241.60 x 1712.34 um core

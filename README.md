@@ -19,19 +19,26 @@ event FIFO and the crystal table under the bank columns (run
 ## Status
 
 RTL is frozen at commit 5a20e4e (`rtl/` has not changed since). Both levels
-are routed to GDS from committed files at flow variant `freeze`, with all 28
-scan chains stitched. The design is **not signed off**: the open items
-stand in `signoff/pending` with their figures, and the table below names
-the run behind each figure. The partition's whole sign-off run passed every
-check but two: `drc`, which was clean and failed only on two stale pending
-rows, since removed, and `record`, for want of a row in `runs/signoff.csv`. The top's
-whole sign-off run had started on its routed database and not finished at
-this commit; flat timing ran on its extracted parasitics. Known misses at the
-top: flat setup (-0.32 ns) and hold (-0.05 ns), the flat skew on `clk`
-(0.93 ns), port-register skew and one clock slew in sign-off's `clocks`,
-slews on the diodes of nets that partitions drive and the fanout of some
-first tree buffers, and IR hotspots in the flow's analysis. Figures marked as from the partition alone
-leave out the top's share of a flat limit.
+are routed to GDS from committed files: the partition at flow variant
+`freeze`, the top at variant `close` and its routed-database ECO `close_eco`
+(`make lmr_top-eco`, run record `runs/lmr_top_close.rst`). The design is
+**not signed off**.
+
+- `lmr_part`: **SIGNOFF PASS** in a whole run at variant `freeze` (run
+  `lmr_part_s4`, every check including the kit's extra DRC rules).
+- `lmr_top`: the whole run `lmr_top_close_eco` had passed clocks, ir, lvs,
+  routing, antenna and the function and logic checks when this was written,
+  and missed setup by 0.119 ns (10 endpoints) and capacitance on 10 pins;
+  its drc, levels and record checks had not finished. The top's sign-off
+  leaves out the kit's extra DRC rules, as a release run does above 10,000
+  cells (reason in `signoff/lmr_top.toml`).
+- Flat timing across both levels passes hold, insertion, skew and SRAM
+  slack, and misses the same setup paths.
+
+The open items stand in `signoff/pending` with their figures, and the table
+below names the run behind each figure. Known weakness, not changed: the
+strip's top VDD rail under the partitions is fed only from the channels
+(sign-off IR 0.26%, so it stands).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -43,15 +50,15 @@ leave out the top's share of a flat limit.
 | no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, 5a20e4e |
 | partition setup, slow corner | 0 ns | +0.646 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
 | partition hold, fast corner | 0 ns | +0.055 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
-| setup and hold, flat across both levels | 0 ns | setup -0.319 ns at the slow corner (31 endpoints, into `u_broadcast`); hold +0.032 slow, -0.037 typical, -0.054 ns fast (FIFO data into its macro) | `make flat-timing`, 291f2c8 |
+| setup and hold, flat across both levels | 0 ns | setup -0.119 ns at the slow corner (10 endpoints, descriptor multipliers); hold met, +0.068 ns fast | `make flat-timing` on `close_eco`, `lmr_top_close` |
 | SRAM paths, function mode | 0.5 ns setup slack | 1.318 ns, all 19 macros, flat at the slow corner | `make flat-timing`, 291f2c8 |
 | partition utilization | 52% | 52% | `lmr_part_freeze` |
 | partition aspect | 3:2 | 1.500 | `lmr_part_grt` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| insertion delay, flat | 5.1 ns | `clk` 3.25 to 4.57 ns, `ring_clk` 3.30 to 3.89 ns (slow) | `make flat-timing`, 291f2c8 |
-| skew, flat | 0.7 ns | missed on `clk`: 0.930 ns slow, 0.712 ns typical, 0.575 ns fast; `ring_clk` 0.229 ns | `make flat-timing`, 291f2c8 |
+| insertion delay, flat | 5.1 ns | `clk` 2.42 to 3.23 ns (slow) | `make flat-timing` on `close_eco`, `lmr_top_close` |
+| skew, flat | 0.7 ns | `clk` 0.528 ns slow, 0.357 typical, 0.256 fast; `ring_clk` 0.089 ns | `make flat-timing` on `close_eco`, `lmr_top_close` |
 | SRAM clock pins early, at most 0.2 ns | 0 to 0.2 ns | partition: within (sign-off `clocks`); top: 0.11 to 0.28 ns ahead of the mean at the tree stage | `lmr_part_freeze`, `lmr_top_clock` |
-| static IR drop, both levels | 3% per rail | partition 0.058% VDD, 0.060% VSS (sign-off); top: 6.98% VDD worst in the flow's own analysis, sign-off not finished | `lmr_part_freeze`, `lmr_top_route` |
+| static IR drop, both levels | 3% per rail | partition 0.058% VDD, 0.060% VSS; top 0.26% VDD, 0.11% VSS (sign-off) | `lmr_part_freeze`, `lmr_top_close` |
 | scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `lmr_top_clock` |
 | scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top`, 694e5b9 |
 | router and antenna violations | 0 | 0 and 0 at both levels | `lmr_part_freeze`, `lmr_top_route` |
@@ -85,6 +92,7 @@ OpenSTA, OpenROAD, KLayout and Python 3.
 | `make bench` | the testbench's runs on the RTL, with their figures |
 | `make bench-extra` | `LANES` = 2, stuck-bit BIST and first-slot latency runs |
 | `make lmr_part-place`, `make lmr_top-place` | a level through detailed placement |
+| `make lmr_top-eco` | the routed top's ECO (repair on sign-off-like extraction), variant `<variant>_eco`, which sign-off and the checks read |
 | `make check-floorplan`, `make sram-slack` | the project's floorplan and SRAM slack checks |
 | `make fourstate`, `make scan-shift-part`, `make scan-shift-top` | the four-state run in Icarus, and the scan shift simulation of each level's routed netlist |
 | `make flat-timing` | flat timing across both levels in every mode and corner, with insertion, skew and SRAM slack |
