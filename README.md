@@ -26,10 +26,11 @@ are routed to GDS from committed files: the partition at flow variant
 
 - `lmr_part`: **SIGNOFF PASS** in a whole run at variant `freeze` (run
   `lmr_part_s4`, every check including the kit's extra DRC rules).
-- `lmr_top`: the whole run `lmr_top_close_eco` had passed clocks, ir, lvs,
-  routing, antenna and the function and logic checks when this was written,
-  and missed setup by 0.119 ns (10 endpoints) and capacitance on 10 pins;
-  its drc, levels and record checks had not finished. The top's sign-off
+- `lmr_top`: the whole run `lmr_top_close_eco` (SIGNOFF FAIL) passed
+  clocks, ir, lvs, routing, antenna, levels and the function and logic
+  checks, and missed setup by 0.119 ns (10 endpoints), capacitance on 10
+  pins, and one DRC marker (NW.b1 beside the crystal table macro). Its
+  figures are in `runs/signoff.csv`. The top's sign-off
   leaves out the kit's extra DRC rules, as a release run does above 10,000
   cells (reason in `signoff/lmr_top.toml`).
 - Flat timing across both levels passes hold, insertion, skew and SRAM
