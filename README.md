@@ -59,9 +59,9 @@ strip's top VDD rail under the partitions is fed only from the channels
 | insertion delay, flat | 5.1 ns | `clk` 2.42 to 3.23 ns (slow) | `make flat-timing` on `close_eco`, `lmr_top_close` |
 | skew, flat | 0.7 ns | `clk` 0.528 ns slow, 0.357 typical, 0.256 fast; `ring_clk` 0.089 ns | `make flat-timing` on `close_eco`, `lmr_top_close` |
 | SRAM clock pins early, at most 0.2 ns | 0 to 0.2 ns | partition: within (sign-off `clocks`); top: 0.11 to 0.28 ns ahead of the mean at the tree stage | `lmr_part_freeze`, `lmr_top_clock` |
-| static IR drop, both levels | 3% per rail | partition 0.058% VDD, 0.060% VSS; top 0.26% VDD, 0.11% VSS (sign-off) | `lmr_part_freeze`, `lmr_top_close` |
+| static IR drop, both levels | 3% per rail | summed 0.320% VDD, 0.166% VSS (partition 0.058/0.060%, top 0.261/0.106%, sign-off) | `make check-levels` on `lmr_part_s4` and `lmr_top_close_eco` |
 | scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `lmr_top_clock` |
-| scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top`, 694e5b9 |
+| scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top` on `close_eco`, `lmr_top_close` |
 | router and antenna violations | 0 | 0 and 0 at both levels | `lmr_part_freeze`, `lmr_top_route` |
 
 ## Layout of the repository
