@@ -72,7 +72,7 @@ signoff: signoff-layout
 
 signoff-layout:
 	$(MAKE) -j1 --no-print-directory lmr_part-views FLOW_CORES=$(RELEASE_CORES)
-	$(MAKE) -j1 --no-print-directory lmr_top-eco FLOW_CORES=$(RELEASE_CORES)
+	$(MAKE) -j1 --no-print-directory lmr_top-eco2 FLOW_CORES=$(RELEASE_CORES)
 
 signoff-part:
 	$(SIGNOFF) run signoff/lmr_part.toml -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_part
@@ -90,7 +90,7 @@ HANDOFF = build/handoff
 handoff: signoff-layout
 	mkdir -p $(HANDOFF)/lmr_part $(HANDOFF)/lmr_top
 	for level in lmr_part lmr_top; do \
-	  results=$(FLOW_WORK)/results/ihp-sg13g2/$$level/$(FLOW_VARIANT)$$([ $$level = lmr_top ] && echo _eco); \
+	  results=$(FLOW_WORK)/results/ihp-sg13g2/$$level/$(FLOW_VARIANT)$$([ $$level = lmr_top ] && echo $(TOP_FINAL_SUFFIX)); \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \

@@ -60,11 +60,12 @@ lmr_top-place: lmr_part-abstract
 # that starts as a copy of the routed one, so that the routed variant stays
 # as it was routed. The stock final report and GDS steps then run on the
 # result. The ECO repairs to margins of 0.05 ns; the flow's hold margin of
-# 0.15 ns covers the estimates before routing. The ECO variant is the top
-# that sign-off and the project's checks read.
+# 0.15 ns covers the estimates before routing. A second round (below) goes on
+# from the first round's result.
 TOP_ECO_VARIANT = $(FLOW_VARIANT)_eco
 TOP_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(TOP_ECO_VARIANT)
-TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/lmr_top/config.mk FLOW_VARIANT=$(TOP_ECO_VARIANT) PARTITION_VIEWS=$(PART_RESULTS)
+TOP_ECO_FLOW = $(ORFS) NUM_CORES=$(ECO_CORES) DESIGN_CONFIG=flow/lmr_top/config.mk FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+  PARTITION_VIEWS=$(PART_RESULTS)
 .PHONY: lmr_top-eco
 lmr_top-eco: lmr_top-finish
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
@@ -78,6 +79,39 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_TCL=flow/lmr_top/eco.tcl \
 	  SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.05
 	$(TOP_ECO_FLOW) do-6_report do-gds
+
+# A second round on the first round's result, extracted again. The first
+# round's repair judged the nets it changed on wire load models, with no wire,
+# and left setup at -0.119 ns and ten repair buffers over their capacitance
+# limit (run lmr_top_close_eco). This round estimates the changed nets from
+# placement with the layer capacitances scaled to the extraction (at the slow
+# corner 1.2 times the platform's, the median ratio of extracted to estimated
+# capacitance over 60 long nets of that run; 0.94 at the fast corner, scaled
+# by sign-off's 0.88 against 1.12), repairs to wider margins, and takes the
+# top's second step flow/lmr_top/eco_round2.tcl. Both rounds run on a fixed
+# eight threads, so that a rerun repeats them.
+ECO_CORES = 8
+TOP_ECO2_VARIANT = $(FLOW_VARIANT)_eco2
+TOP_ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(TOP_ECO2_VARIANT)
+TOP_ECO2_FLOW = $(ORFS) NUM_CORES=$(ECO_CORES) DESIGN_CONFIG=flow/lmr_top/config.mk FLOW_VARIANT=$(TOP_ECO2_VARIANT) \
+  PARTITION_VIEWS=$(PART_RESULTS)
+.PHONY: lmr_top-eco2
+lmr_top-eco2: lmr_top-eco
+	$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl \
+  flow/lmr_top/eco.tcl flow/lmr_top/eco_round2.tcl
+	rm -rf $(TOP_ECO2_RESULTS)
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp -p $(TOP_ECO_RESULTS)/* $(TOP_ECO2_RESULTS)/
+	rm -f $(TOP_ECO2_RESULTS)/6_1_fill.odb $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_ECO2_RESULTS)/7_eco_*.spef
+	$(TOP_ECO2_FLOW) run RUN_SCRIPT=flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=7_eco_parasitics
+	$(TOP_ECO2_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_TCL=flow/lmr_top/eco_round2.tcl \
+	  ECO_WIRE_SCALE="slow 1.2 fast 0.94" CAP_MARGIN=30 SLEW_MARGIN=25 SETUP_SLACK_MARGIN=0.1 HOLD_SLACK_MARGIN=0.05
+	$(TOP_ECO2_FLOW) do-6_report do-gds
+
+# The top that sign-off, flat timing, scan shift and the hand-off read.
+TOP_FINAL_SUFFIX = _eco2
+TOP_FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(FLOW_VARIANT)$(TOP_FINAL_SUFFIX)
 
 # Any other ORFS target of either level, such as lmr_part-cts or
 # lmr_top-clean_place.

@@ -2,12 +2,12 @@ include = "signoff/lmr_top.limits.toml"
 design = "designs/lmr_top.json"
 patience = 3
 
-# The top that sign-off reads is the one that the routed-database ECO wrote,
-# in the variant's ECO variant (flow/flow.mk); -D eco= reads the routed
-# variant itself.
+# The top that sign-off reads is the one that the routed-database ECO's
+# second round wrote, in the variant's _eco2 variant (flow/flow.mk); -D eco=
+# reads the routed variant itself, and -D eco=_eco the first round's.
 [vars]
 variant = "base"
-eco = "_eco"
+eco = "_eco2"
 results = "build/flow/results/ihp-sg13g2/lmr_top/$variant$eco"
 part = "build/flow/results/ihp-sg13g2/lmr_part/$variant"
 

@@ -14,6 +14,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
+# The repair judges the nets that it changes on estimates, not on the
+# extraction. Without estimates it takes wire load models, which carry no
+# wire here: the first round's repair read its result as +0.047 ns, and
+# sign-off read -0.119 ns (runs/lmr_top_close_eco2.rst). With ECO_WIRE_SCALE,
+# a list of corner and factor such as "slow 1.2 fast 0.94", the platform's
+# layer capacitances are scaled by that factor for that corner, and once the
+# level's own step has run, the nets that the repair changes are estimated
+# from placement with them. Every other net keeps its extracted parasitics.
+if {[env_var_exists_and_non_empty ECO_WIRE_SCALE]} {
+  set eco_rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set eco_rc_lines [split [read $eco_rc_file] "\n"]
+  close $eco_rc_file
+  foreach {corner scale} $::env(ECO_WIRE_SCALE) {
+    set eco_scaled 0
+    foreach line $eco_rc_lines {
+      if {[regexp {^\s*(set_(?:layer|wire)_rc\s.*-capacitance\s+)(\S+)(.*)$} $line -> head cap tail]} {
+        eval "$head[expr {$cap * $scale}]$tail -corner $corner"
+        incr eco_scaled
+      }
+    }
+    if {$eco_scaled == 0} {
+      error "eco: no capacitance found in $::env(PLATFORM_DIR)/setRC.tcl"
+    }
+    puts "eco: $eco_scaled wire capacitances scaled by $scale at corner $corner"
+  }
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
 }
@@ -58,8 +84,27 @@ foreach inst [$eco_block getInsts] {
 }
 
 global_route -start_incremental
+# The level's own step may list in ::eco_touched_nets the nets whose
+# extracted parasitics its edits made stale.
+set ::eco_touched_nets {}
 if {[env_var_exists_and_non_empty ECO_TCL]} {
   source $::env(ECO_TCL)
+}
+# Every net is estimated once, which sets the repair's estimates up, and
+# the extraction is then read over the estimates again; the nets that the
+# level's step made stale take their estimates once more.
+if {[env_var_exists_and_non_empty ECO_WIRE_SCALE]} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
+  }
+  foreach name [lsort -unique $::eco_touched_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  puts "eco: [llength [lsort -unique $::eco_touched_nets]] nets estimated again after the level's step"
+  puts "eco: after the level's step"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
 }
 repair_design_helper
 repair_timing_helper
@@ -101,6 +146,16 @@ dict for {name items} $eco_after {
 puts "eco: $eco_rerouted nets to route again"
 global_route -end_incremental
 check_placement -verbose
+puts "eco: before routing, on the repair's own estimates for the nets it changed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+# ECO_STOP_BEFORE_ROUTE = 1 ends the round here and writes nothing, to judge
+# the repair before the hour of routing.
+if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+  puts "eco: stopped before routing"
+  exit 0
+}
 
 set eco_route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {

@@ -25,9 +25,15 @@ while not layer.at_end():
     properties = layer.current()
     properties.visible = properties.name in shown
     layer.next()
-view.zoom_fit()
-
+# PICTURE_BOX = "x1 y1 x2 y2" in um shows that window alone; by default the
+# whole layout.
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
-cell = view.cellview(index).cell
-height = int(width * cell.dbbox().height() / cell.dbbox().width()) + 1
+if os.environ.get("PICTURE_BOX"):
+    x1, y1, x2, y2 = (float(v) for v in os.environ["PICTURE_BOX"].split())
+    box = pya.DBox(x1, y1, x2, y2)
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
+    box = view.cellview(index).cell.dbbox()
+height = int(width * box.height() / box.width()) + 1
 view.save_image(os.environ["PICTURE_PNG"], width, height)

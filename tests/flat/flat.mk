@@ -6,7 +6,7 @@
 FLAT_WORK ?= build/flat
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= build/signoff/lmr_top/parasitics/%.spef
 FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
 FLAT_PART_SPEF ?= build/signoff/lmr_part/parasitics/%.spef

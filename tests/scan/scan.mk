@@ -28,9 +28,10 @@ scan-shift-part:
 	$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_OUT)/lmr_part
 
 # The top's own twelve chains, then the four chains of each partition from
-# top chain 12 on, in the netlist of the top's ECO variant; the chain order
-# comes from the routed variant's report, since the ECO moves no flop.
-SCAN_TOP_RESULTS = build/flow/results/ihp-sg13g2/lmr_top/$(SCAN_VARIANT)_eco
+# top chain 12 on, in the netlist of the top's last ECO round; the chain order
+# comes from the routed variant's report, since the ECO neither adds nor
+# reconnects a flop.
+SCAN_TOP_RESULTS = build/flow/results/ihp-sg13g2/lmr_top/$(SCAN_VARIANT)$(TOP_FINAL_SUFFIX)
 SCAN_TOP_REPORT = build/flow/reports/ihp-sg13g2/lmr_top/$(SCAN_VARIANT)/scan_chains.rpt
 scan-shift-top:
 	$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_OUT)/lmr_top SCAN_NETLIST=$(SCAN_TOP_RESULTS)/6_final.v \
