@@ -23,6 +23,7 @@ foreach inst [$rails_block getInsts] {
     lappend wells_macros [$inst getBBox]
   }
 }
+set ::eco_round2_moved {}
 set wells_cut 0
 set wells_freed 0
 foreach row [$rails_block getRows] {
@@ -63,6 +64,7 @@ foreach row [$rails_block getRows] {
       if {[$inst getPlacementStatus] eq "LOCKED" && [$ibox yMin] == [$rbox yMin]
           && [$ibox xMax] > $gx1 && [$ibox xMin] < $gx2} {
         $inst setPlacementStatus PLACED
+        lappend ::eco_round2_moved $inst
         incr wells_freed
       }
     }
@@ -164,13 +166,28 @@ foreach line [split $slews_text "\n"] {
   }
   $driver setPlacementStatus PLACED
   $driver setLocation $x $y
-  foreach iterm [$driver getITerms] {
+  lappend ::eco_round2_moved $driver
+  puts "eco: [$driver getName] moved next to $iname/$mname"
+  incr slews_moved
+}
+puts "eco: $slews_moved macro pin drivers moved"
+
+# The cells that this step freed or moved are legalised now, ahead of the
+# repair, so that the repair judges their nets where they will stand. In the
+# first try of this round they were placed only with the repair's own cells,
+# after it, and the table SRAM's A_BIST_MEN, whose driver had stood in the
+# cut row, read 0.616 ns of slew against 0.595 ns (sign-off run
+# lmr_top_close_eco2, on the first try).
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $::eco_round2_moved {
+  foreach iterm [$inst getITerms] {
     set moved_net [$iterm getNet]
     if {$moved_net ne "NULL" && ![$moved_net isSpecial]} {
       lappend ::eco_touched_nets [$moved_net getName]
     }
   }
-  puts "eco: [$driver getName] moved next to $iname/$mname"
-  incr slews_moved
 }
-puts "eco: $slews_moved macro pin drivers moved"
+puts "eco: [llength $::eco_round2_moved] cells placed ahead of the repair"
