@@ -172,6 +172,84 @@ foreach line [split $slews_text "\n"] {
 }
 puts "eco: $slews_moved macro pin drivers moved"
 
+# SRAM inputs near their slew limit on the extracted parasitics. The SRAMs'
+# data, address and enable pins allow 0.5952 ns (their BIST enable 1 ns), and
+# a pin at 0.548 ns in the first round came out at 0.612 ns once a cell of
+# its cone had moved: the table's A_BIST_MEN, behind a sg13g2_nand2_1 whose
+# input came 916 um from a sg13g2_buf_1 at 1.24 ns of slew (sign-off runs
+# lmr_top_close_eco and lmr_top_close_eco2b). The repair did not mend it, as
+# the slew starts upstream of the pin's own net. Every SRAM input above
+# 0.5 ns therefore has its driver sized up one step within its footprint,
+# and each buffer that drives one of that driver's inputs at over 1 ns of
+# slew becomes at least a sg13g2_buf_4.
+proc ::eco_round2_upsize {inst min_size} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && $bigger >= $min_size && [llength [get_lib_cells -quiet */${base}_$bigger]] > 0} {
+      replace_cell [$inst getName] ${base}_$bigger
+      return ${base}_$bigger
+    }
+  }
+  return ""
+}
+set cones_sized 0
+foreach macro [$rails_block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match RM_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$macro getName]/[[$pin getMTerm] getName]
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {$slew <= 0.5} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    set new [::eco_round2_upsize $driver 0]
+    if {$new ne ""} {
+      puts "eco: [$driver getName] to $new for $pin_name at [format %.3f $slew] ns"
+      incr cones_sized
+    }
+    foreach net $inputs {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set source [$iterm getInst]
+        set out [$source getName]/[[$iterm getMTerm] getName]
+        set source_slew [get_property [get_pins $out] slew_max]
+        if {[string match sg13g2_buf_* [[$source getMaster] getName]] && $source_slew > 1.0} {
+          set new [::eco_round2_upsize $source 4]
+          if {$new ne ""} {
+            puts "eco: [$source getName] to $new, driving [$driver getName] at [format %.3f $source_slew] ns"
+            incr cones_sized
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $cones_sized cells sized up in the cones of SRAM inputs"
+
 # The cells that this step freed or moved are legalised now, ahead of the
 # repair, so that the repair judges their nets where they will stand. In the
 # first try of this round they were placed only with the repair's own cells,
