@@ -494,6 +494,15 @@ edge, and the ring and scan ports on the south edge with ``clk`` and
 ``rst_n`` at its centre. TopMetal2 straps carry power onto the partitions'
 TopMetal1.
 
+The top's macros have a halo of 20 um in x and none in y, so the first row
+above an SRAM stands wherever the row grid puts it. Above the crystal table
+that row is 1.44 um from the macro with its N-well side down, nearer than
+the kit's N-well rule allows between the macro's N-well and the cells'. The
+routed top's second ECO round cuts that row over the macro and 1.8 um beyond
+(``flow/lmr_top/eco_round2.tcl``). A new floorplan should keep that gap with
+a y halo of about 2.5 um instead, which would also take the strip's top row
+out from under the partitions.
+
 Clock trees
 ~~~~~~~~~~~
 

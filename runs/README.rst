@@ -148,3 +148,12 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna; deck results in the run
      - 8241.60 x 1712.34 um core
+   * - lmr_top_close_eco2
+     - lmr_top, variant close_eco2 (second ECO round)
+     - sign-off, routed and two ECO rounds
+     - +0.073 (sign-off, slow)
+     - 0.00
+     - +0.073 (fast)
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS
+     - 8241.60 x 1712.34 um core

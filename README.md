@@ -20,26 +20,36 @@ event FIFO and the crystal table under the bank columns (run
 
 RTL is frozen at commit 5a20e4e (`rtl/` has not changed since). Both levels
 are routed to GDS from committed files: the partition at flow variant
-`freeze`, the top at variant `close` and its routed-database ECO `close_eco`
-(`make lmr_top-eco`, run record `runs/lmr_top_close.rst`). The design is
-**not signed off**.
+`freeze`, the top at variant `close` and two rounds of routed-database ECO,
+`close_eco` (`make lmr_top-eco`, run record `runs/lmr_top_close.rst`) and
+`close_eco2` (`make lmr_top-eco2`, run record `runs/lmr_top_close_eco2.rst`),
+which sign-off and the project's checks read.
 
 - `lmr_part`: **SIGNOFF PASS** in a whole run at variant `freeze` (run
   `lmr_part_s4`, every check including the kit's extra DRC rules).
-- `lmr_top`: the whole run `lmr_top_close_eco` (SIGNOFF FAIL) passed
-  clocks, ir, lvs, routing, antenna, levels and the function and logic
-  checks, and missed setup by 0.119 ns (10 endpoints), capacitance on 10
-  pins, and one DRC marker (NW.b1 beside the crystal table macro). Its
-  figures are in `runs/signoff.csv`. The top's sign-off
-  leaves out the kit's extra DRC rules, as a release run does above 10,000
-  cells (reason in `signoff/lmr_top.toml`).
-- Flat timing across both levels passes hold, insertion, skew and SRAM
-  slack, and misses the same setup paths.
+- `lmr_top`: **SIGNOFF PASS** in a whole run at variant `close_eco2` (run
+  `lmr_top_close_eco2c`, with `--record`): setup +0.073 ns, hold +0.073 ns,
+  DRC, LVS, IR, clocks and electrical clean. The top's sign-off leaves out
+  the kit's extra DRC rules, as a release run does above 10,000 cells
+  (reason in `signoff/lmr_top.toml`); on the partition they passed.
+- Flat timing across both levels (`make flat-timing` on `close_eco2`):
+  FLAT TIMING PASS in every mode and corner: setup +0.073 ns, hold
+  +0.068 ns, `clk` skew 0.517 ns, insertion 2.43 to 3.23 ns, SRAM slack
+  1.318 ns.
 
-The open items stand in `signoff/pending` with their figures, and the table
-below names the run behind each figure. Known weakness, not changed: the
-strip's top VDD rail under the partitions is fed only from the channels
-(sign-off IR 0.26%, so it stands).
+Both levels pass, so `signoff/pending` is empty; the table
+below names the run behind each figure. Known weaknesses, not changed:
+
+- The strip's top VDD rail under the partitions is fed only from the
+  channels (sign-off IR 0.26% on the first routed top, so it stands).
+- The top's macros have no halo in y. The row above the crystal table's
+  SRAM broke the kit's N-well rule, and the ECO cuts it (doc/plan.rst,
+  Floorplan); a new floorplan should keep the gap with a halo instead.
+- `make signoff` has not yet run end to end from a clean checkout. A
+  rebuild in a fresh clone (commit d64151d) gave, stage for stage, the same
+  databases as the runs in the table, bit for bit: the partition's routed
+  database, netlist, LEF and Liberty views, and the top's routed database
+  and netlist of variant `close`, before the ECO rounds.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -51,18 +61,18 @@ strip's top VDD rail under the partitions is fed only from the channels
 | no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, 5a20e4e |
 | partition setup, slow corner | 0 ns | +0.646 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
 | partition hold, fast corner | 0 ns | +0.055 ns (sign-off, extracted) | `lmr_part_freeze`, 694e5b9 |
-| setup and hold, flat across both levels | 0 ns | setup -0.119 ns at the slow corner (10 endpoints, descriptor multipliers); hold met, +0.068 ns fast | `make flat-timing` on `close_eco`, `lmr_top_close` |
-| SRAM paths, function mode | 0.5 ns setup slack | 1.318 ns, all 19 macros, flat at the slow corner | `make flat-timing`, 291f2c8 |
+| setup and hold, flat across both levels | 0 ns | setup +0.073 ns at the slow corner, hold +0.068 ns at the fast corner, every mode | `make flat-timing` on `close_eco2`, `lmr_top_close_eco2c` |
+| SRAM paths, function mode | 0.5 ns setup slack | 1.318 ns, all 19 macros, flat at the slow corner | `make flat-timing` on `close_eco2`, `lmr_top_close_eco2c` |
 | partition utilization | 52% | 52% | `lmr_part_freeze` |
 | partition aspect | 3:2 | 1.500 | `lmr_part_grt` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| insertion delay, flat | 5.1 ns | `clk` 2.42 to 3.23 ns (slow) | `make flat-timing` on `close_eco`, `lmr_top_close` |
-| skew, flat | 0.7 ns | `clk` 0.528 ns slow, 0.357 typical, 0.256 fast; `ring_clk` 0.089 ns | `make flat-timing` on `close_eco`, `lmr_top_close` |
+| insertion delay, flat | 5.1 ns | `clk` 2.43 to 3.23 ns (slow) | `make flat-timing` on `close_eco2`, `lmr_top_close_eco2c` |
+| skew, flat | 0.7 ns | `clk` 0.517 ns slow, 0.352 typical, 0.253 fast; `ring_clk` at most 0.098 ns | `make flat-timing` on `close_eco2`, `lmr_top_close_eco2c` |
 | SRAM clock pins early, at most 0.2 ns | 0 to 0.2 ns | partition: within (sign-off `clocks`); top: 0.11 to 0.28 ns ahead of the mean at the tree stage | `lmr_part_freeze`, `lmr_top_clock` |
-| static IR drop, both levels | 3% per rail | summed 0.320% VDD, 0.166% VSS (partition 0.058/0.060%, top 0.261/0.106%, sign-off) | `make check-levels` on `lmr_part_s4` and `lmr_top_close_eco` |
+| static IR drop, both levels | 3% per rail | summed 0.141% VDD, 0.166% VSS (partition 0.058/0.060%, top 0.083/0.106%, sign-off) | `make check-levels` on `lmr_part_s4` and `lmr_top_close_eco2c` |
 | scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `lmr_top_clock` |
-| scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top` on `close_eco`, `lmr_top_close` |
-| router and antenna violations | 0 | 0 and 0 at both levels | `lmr_part_freeze`, `lmr_top_route` |
+| scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top` on `close_eco2` |
+| router and antenna violations | 0 | 0 and 0 at both levels | `lmr_part_freeze`, `lmr_top_close_eco2c` |
 
 ## Layout of the repository
 
@@ -93,7 +103,7 @@ OpenSTA, OpenROAD, KLayout and Python 3.
 | `make bench` | the testbench's runs on the RTL, with their figures |
 | `make bench-extra` | `LANES` = 2, stuck-bit BIST and first-slot latency runs |
 | `make lmr_part-place`, `make lmr_top-place` | a level through detailed placement |
-| `make lmr_top-eco` | the routed top's ECO (repair on sign-off-like extraction), variant `<variant>_eco`, which sign-off and the checks read |
+| `make lmr_top-eco`, `make lmr_top-eco2` | the routed top's two ECO rounds (repair on sign-off-like extraction), variants `<variant>_eco` and `<variant>_eco2`; sign-off and the checks read the second |
 | `make check-floorplan`, `make sram-slack` | the project's floorplan and SRAM slack checks |
 | `make fourstate`, `make scan-shift-part`, `make scan-shift-top` | the four-state run in Icarus, and the scan shift simulation of each level's routed netlist |
 | `make flat-timing` | flat timing across both levels in every mode and corner, with insertion, skew and SRAM slack |
