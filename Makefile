@@ -54,16 +54,30 @@ test-sram-slack:
 
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the partition's views one corner
-# a session, the sign-off command on each level, and the project's own
-# checks. Once the layouts stand, every step runs even when an earlier one
-# fails, and the target fails if any did.
+# a session, the sign-off command on each level as a release run (every
+# check, nothing open, figures recorded in runs/signoff.csv), and the
+# project's own checks. The partition's sign-off needs only the partition,
+# so it runs beside the top's layout: the top's flow on RELEASE_CORES
+# threads and the partition's sign-off on SIGNOFF_PART_CORES, 14 of the 15
+# cores. Its log is build/signoff/lmr_part.log. Once the layouts stand,
+# every step runs even when an earlier one fails, and the target fails if
+# any did.
 RELEASE_CORES ?= 8
+SIGNOFF_PART_CORES ?= 6
 SIGNOFF_RUN_OUT = build/signoff
-SIGNOFF_CHECKS = signoff-part signoff-top flat-timing scan-shift-part scan-shift-top fourstate \
+SIGNOFF_RUN_FLAGS ?= --release --record
+SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-part scan-shift-top fourstate \
   check-levels sram-slack check-floorplan bench bench-extra
 .PHONY: signoff signoff-layout signoff-part signoff-top
-signoff: signoff-layout
-	@failed=""; \
+signoff:
+	$(MAKE) -j1 --no-print-directory lmr_part-views FLOW_CORES=$(RELEASE_CORES)
+	@mkdir -p $(SIGNOFF_RUN_OUT); failed=""; \
+	$(MAKE) --no-print-directory signoff-part RELEASE_CORES=$(SIGNOFF_PART_CORES) \
+	  > $(SIGNOFF_RUN_OUT)/lmr_part.log 2>&1 & part=$$!; \
+	$(MAKE) -j1 --no-print-directory lmr_top-eco2 FLOW_CORES=$(RELEASE_CORES) || failed=" lmr_top-eco2"; \
+	wait $$part || failed="$$failed signoff-part"; \
+	tail -n 5 $(SIGNOFF_RUN_OUT)/lmr_part.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -75,10 +89,10 @@ signoff-layout:
 	$(MAKE) -j1 --no-print-directory lmr_top-eco2 FLOW_CORES=$(RELEASE_CORES)
 
 signoff-part:
-	$(SIGNOFF) run signoff/lmr_part.toml -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_part
+	$(SIGNOFF) run signoff/lmr_part.toml $(SIGNOFF_RUN_FLAGS) -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_part
 
 signoff-top:
-	$(SIGNOFF) run signoff/lmr_top.toml -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_top
+	$(SIGNOFF) run signoff/lmr_top.toml $(SIGNOFF_RUN_FLAGS) -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_top
 
 # HAND-OFF VIEWS
 # What chip integration takes from each level: GDS, netlist, the flow's
