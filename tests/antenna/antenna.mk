@@ -11,10 +11,12 @@ ANTENNA_STRICT = python3 scripts/antenna_strict.py --threads $(ANTENNA_THREADS)
 antenna-strict: antenna-strict-part antenna-strict-top
 
 antenna-strict-part:
+	mkdir -p $(ANTENNA_OUT)
 	$(ANTENNA_STRICT) --gds $(PART_RESULTS)/6_final.gds --top lmr_part --out $(ANTENNA_OUT)/lmr_part \
 	  | tee $(ANTENNA_OUT)/lmr_part.txt; test $${PIPESTATUS[0]} -eq 0
 
 antenna-strict-top:
+	mkdir -p $(ANTENNA_OUT)
 	$(ANTENNA_STRICT) --gds $(TOP_FINAL_RESULTS)/6_final.gds --top lmr_top --out $(ANTENNA_OUT)/lmr_top \
 	  | tee $(ANTENNA_OUT)/lmr_top.txt; test $${PIPESTATUS[0]} -eq 0
 
