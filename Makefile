@@ -56,7 +56,8 @@ test-sram-slack:
 # FULL SIGN-OFF
 # Both levels from a clean checkout to GDS, the partition's views one corner
 # a session, the sign-off command on each level as a release run (every
-# check, nothing open, figures recorded in runs/signoff.csv), and the
+# check, nothing open, and the figures held to runs/signoff.csv, which
+# a --record run of its own writes), and the
 # project's own checks. The partition's sign-off needs only the partition,
 # so it runs beside the top's layout: the top's flow on RELEASE_CORES
 # threads and the partition's sign-off on SIGNOFF_PART_CORES, 14 of the 15
@@ -66,7 +67,7 @@ test-sram-slack:
 RELEASE_CORES ?= 8
 SIGNOFF_PART_CORES ?= 6
 SIGNOFF_RUN_OUT = build/signoff
-SIGNOFF_RUN_FLAGS ?= --release --record
+SIGNOFF_RUN_FLAGS ?= --release
 SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-part scan-shift-top fourstate \
   check-levels sram-slack check-floorplan antenna-strict bench bench-extra
 .PHONY: signoff signoff-layout signoff-part signoff-top
@@ -78,7 +79,7 @@ signoff:
 	$(MAKE) -j1 --no-print-directory lmr_top-eco2 FLOW_CORES=$(RELEASE_CORES) || failed=" lmr_top-eco2"; \
 	wait $$part || failed="$$failed signoff-part"; \
 	tail -n 5 $(SIGNOFF_RUN_OUT)/lmr_part.log; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	case "$$failed" in *lmr_top-eco2*) echo "make signoff: failed:$$failed"; exit 1;; esac; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
