@@ -25,6 +25,40 @@ while not layer.at_end():
     properties = layer.current()
     properties.visible = properties.name in shown
     layer.next()
+# PICTURE_MARKERS names a KLayout report database (.lyrdb) whose markers are
+# drawn as red squares of PICTURE_MARKER_SIZE um, so that small ones show.
+if os.environ.get("PICTURE_MARKERS"):
+    rdb = pya.ReportDatabase("markers")
+    rdb.load(os.environ["PICTURE_MARKERS"])
+    layout = view.cellview(index).layout()
+    marks = layout.layer(pya.LayerInfo(1000, 0, "markers"))
+    half = float(os.environ.get("PICTURE_MARKER_SIZE", "4")) / 2
+    top = view.cellview(index).cell
+    for item in rdb.each_item():
+        for value in item.each_value():
+            if value.is_polygon():
+                center = value.polygon().bbox().center()
+            elif value.is_box():
+                center = value.box().center()
+            else:
+                continue
+            top.shapes(marks).insert(pya.DBox(center.x - half, center.y - half, center.x + half, center.y + half))
+    node = pya.LayerPropertiesNode()
+    node.source = "1000/0@1"
+    node.name = "markers"
+    node.fill_color = 0x000000
+    node.frame_color = 0x000000
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    shown.append("markers")
+    layer = view.begin_layers()
+    while not layer.at_end():
+        if layer.current().name == "markers":
+            properties = layer.current()
+            properties.visible = True
+            view.set_layer_properties(layer, properties)
+        layer.next()
+
 # PICTURE_BOX = "x1 y1 x2 y2" in um shows that window alone; by default the
 # whole layout.
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
