@@ -34,12 +34,3 @@ export ADDITIONAL_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p
 export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-
-# ANTENNAS AFTER DETAILED ROUTING
-# With DRT_ANTENNA_MARGIN (percent) set, one more antenna round after the
-# stock ones, to that margin (flow/common/post_drt_antennas.tcl). Unset by
-# default, like SRAM_ANTENNA_SHARE.
-ifneq ($(DRT_ANTENNA_MARGIN),)
-  export DRT_ANTENNA_MARGIN
-  export POST_DETAIL_ROUTE_TCL = flow/common/post_drt_antennas.tcl
-endif
