@@ -62,8 +62,9 @@ test-sram-slack:
 # so it runs beside the top's layout: the top's flow on RELEASE_CORES
 # threads and the partition's sign-off on SIGNOFF_PART_CORES, 14 of the 15
 # cores. Its log is build/signoff/lmr_part.log. Once the layouts stand,
-# every step runs even when an earlier one fails, and the target fails if
-# any did.
+# every step runs even when an earlier one fails, each with -k so that a
+# step of several parts (antenna-strict, bench-extra) runs them all, and the
+# target fails if any did.
 RELEASE_CORES ?= 8
 SIGNOFF_PART_CORES ?= 6
 SIGNOFF_RUN_OUT = build/signoff
@@ -81,7 +82,7 @@ signoff:
 	tail -n 5 $(SIGNOFF_RUN_OUT)/lmr_part.log; \
 	case "$$failed" in *lmr_top-eco2*) echo "make signoff: failed:$$failed"; exit 1;; esac; \
 	for step in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
