@@ -157,3 +157,22 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS
      - 8241.60 x 1712.34 um core
+   * - make_signoff_f64b942
+     - both levels, ``make signoff`` in a clean clone (variant base, base_eco2)
+     - release sign-off of both levels, every project check
+     - +0.073 (sign-off, slow); partition +0.646
+     - 0.00
+     - +0.073 (fast); partition +0.055
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS at both levels;
+       strict antenna check failed (partition 96 markers, top 114)
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - antenna_strict
+     - lmr_part, variant antfix (SRAM_ANTENNA_SHARE=1, 6 threads)
+     - release sign-off
+     - +0.758
+     - 0.00
+     - +0.057 (fast)
+     - 0
+     - SIGNOFF PASS; strict antenna check 8 markers on one buffer (200.1)
+     - 2007.36 x 1338.12 um, 52%

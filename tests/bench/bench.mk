@@ -22,6 +22,7 @@ bench-cases:
 	python3 model/lmr_model.py cases --out tests/cases
 
 bench-build:
+	@mkdir -p $(BENCH_OUT)
 	$(BENCH_VERILATOR) --top-module lmr_tb -Mdir $(BENCH_OUT)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
 	  > $(BENCH_OUT)/build.log 2>&1 || (tail -20 $(BENCH_OUT)/build.log; false)
 

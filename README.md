@@ -45,11 +45,22 @@ below names the run behind each figure. Known weaknesses, not changed:
 - The top's macros have no halo in y. The row above the crystal table's
   SRAM broke the kit's N-well rule, and the ECO cuts it (doc/plan.rst,
   Floorplan); a new floorplan should keep the gap with a halo instead.
-- `make signoff` has not yet run end to end from a clean checkout. A
-  rebuild in a fresh clone (commit d64151d) gave, stage for stage, the same
-  databases as the runs in the table, bit for bit: the partition's routed
-  database, netlist, LEF and Liberty views, and the top's routed database
-  and netlist of variant `close`, before the ECO rounds.
+- The kit's antenna rule, read strictly (`make antenna-strict`: a metal
+  counts until a diffusion joins the net), fails at both levels, though
+  sign-off, the kit's deck and the router's check pass. Partition: 96
+  markers on 18 gates, ratios 200.1 to 247.2 against 200; top: 114
+  markers on 22 gates, worst 247.2. Most are SRAM input gates behind a
+  long same-layer run into the pin, where the router counts its own wire
+  but not the macro's (run record `runs/antenna_strict.rst`). The
+  partition rebuilt with `SRAM_ANTENNA_SHARE=1` keeps 8 markers on one
+  buffer at 200.1 and passes a release sign-off; both levels still have to
+  be rebuilt and signed off with it.
+
+`make signoff` has run end to end from a clean checkout (commit f64b942,
+run record `runs/make_signoff_f64b942.rst`): both levels rebuilt to GDS,
+release runs of the sign-off command gave SIGNOFF PASS at both levels with
+every figure equal to the runs in the table below, and every project check
+passed but the strict antenna check, which is listed above.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -73,6 +84,7 @@ below names the run behind each figure. Known weaknesses, not changed:
 | scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `lmr_top_clock` |
 | scan shift through every chain | every chain | 28 of 28 chains, lengths as traced | `make scan-shift-top` on `close_eco2` |
 | router and antenna violations | 0 | 0 and 0 at both levels | `lmr_part_freeze`, `lmr_top_close_eco2c` |
+| antenna ratio, strict reading of the kit's rule | 200 without a diode | **missed**: partition 247.2 (18 gates), top 247.2 (22 gates) | `make antenna-strict`, `make_signoff_f64b942` |
 
 ## Layout of the repository
 
@@ -108,5 +120,6 @@ OpenSTA, OpenROAD, KLayout and Python 3.
 | `make fourstate`, `make scan-shift-part`, `make scan-shift-top` | the four-state run in Icarus, and the scan shift simulation of each level's routed netlist |
 | `make flat-timing` | flat timing across both levels in every mode and corner, with insertion, skew and SRAM slack |
 | `make check-levels` | IR drop of both levels summed per rail, and the balance of all 28 chains |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's views, the sign-off command on each level and every check above |
+| `make antenna-strict` | the kit's antenna rule read strictly on each level's GDS (`make test-antenna-strict`: its failing case) |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's views, release runs of the sign-off command on each level (the partition's beside the top's layout) and every check above |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints for integration |
