@@ -28,13 +28,21 @@ bench-build:
 
 bench: bench-build
 	@mkdir -p $(BENCH_OUT)/logs
-	@for run in $(BENCH_RUNS); do \
+	@failed=""; for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_OUT)/obj/Vlmr_tb $$(echo $$run | tr ',' ' ') +period_ns=10 > $(BENCH_OUT)/logs/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  printf "%-24s %-10s %6.1f s  %s\n" $$run "$$(grep -v "^- " $(BENCH_OUT)/logs/$$run.log | tail -1)" $$seconds \
 	    "$$(grep -h '^FIGURE' $(BENCH_OUT)/logs/$$run.log | tr '\n' ' ')"; \
-	done
+	  grep -qx 'BENCH PASS' $(BENCH_OUT)/logs/$$run.log || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench: failed:$$failed"; exit 1; fi
+
+# A run that the watchdog stops after 1 us must fail the bench.
+.PHONY: test-bench
+test-bench: bench-build
+	$(MAKE) --no-print-directory bench BENCH_RUNS=+test=workload,+limit_us=1 > $(BENCH_OUT)/test_bench.log 2>&1; test $$? -ne 0
+	grep -q '^bench: failed: +test=workload,+limit_us=1$$' $(BENCH_OUT)/test_bench.log
 
 # At two lanes an event takes 32 cycles; the partition's default is changed in a copy.
 bench-lanes2:
