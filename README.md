@@ -26,12 +26,14 @@ are routed to GDS from committed files: the partition at flow variant
 which sign-off and the project's checks read.
 
 - `lmr_part`: **SIGNOFF PASS** in a whole run at variant `freeze` (run
-  `lmr_part_s4`, every check including the kit's extra DRC rules).
+  `lmr_part_s4`, every check including the kit's extra DRC rules), and in
+  a release run of `make signoff` from a clean checkout (below).
 - `lmr_top`: **SIGNOFF PASS** in a whole run at variant `close_eco2` (run
   `lmr_top_close_eco2c`, with `--record`): setup +0.073 ns, hold +0.073 ns,
   DRC, LVS, IR, clocks and electrical clean. The top's sign-off leaves out
   the kit's extra DRC rules, as a release run does above 10,000 cells
-  (reason in `signoff/lmr_top.toml`); on the partition they passed.
+  (reason in `signoff/lmr_top.toml`); on the partition they passed. SIGNOFF
+  PASS again in a release run of `make signoff` from a clean checkout.
 - Flat timing across both levels (`make flat-timing` on `close_eco2`):
   FLAT TIMING PASS in every mode and corner: setup +0.073 ns, hold
   +0.068 ns, `clk` skew 0.517 ns, insertion 2.43 to 3.23 ns, SRAM slack
@@ -57,10 +59,17 @@ below names the run behind each figure. Known weaknesses, not changed:
   be rebuilt and signed off with it.
 
 `make signoff` has run end to end from a clean checkout (commit f64b942,
-run record `runs/make_signoff_f64b942.rst`): both levels rebuilt to GDS,
-release runs of the sign-off command gave SIGNOFF PASS at both levels with
-every figure equal to the runs in the table below, and every project check
-passed but the strict antenna check, which is listed above.
+3 h 31 min, run record `runs/make_signoff_f64b942.rst`): both levels
+rebuilt to GDS, and release runs of the sign-off command (`signoff run
+--release`) gave SIGNOFF PASS at both levels with every figure equal to
+the runs in the table below. Flat timing, scan shift, four-state, level,
+SRAM slack and floorplan checks and the bench extras passed. It ended
+failed on two steps: the strict antenna check (above), and `make bench`,
+which did not make its own folder on a clean checkout; that is fixed, and
+the bench passed when rerun in the same clone at ef43367. The commits
+after f64b942 change the check steps and the bench target, and add flow
+options that are off by default; `make signoff` has not run end to end on
+them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -112,7 +121,7 @@ OpenSTA, OpenROAD, KLayout and Python 3.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the four-state run and the level checks' failing cases, the partition flow through detailed placement with the floorplan and grid checks, the partition's views, and early sign-off runs on both levels |
-| `make bench` | the testbench's runs on the RTL, with their figures |
+| `make bench` | the testbench's runs on the RTL, with their figures; it fails unless every run ends in BENCH PASS (`make test-bench`: its failing case) |
 | `make bench-extra` | `LANES` = 2, stuck-bit BIST and first-slot latency runs |
 | `make lmr_part-place`, `make lmr_top-place` | a level through detailed placement |
 | `make lmr_top-eco`, `make lmr_top-eco2` | the routed top's two ECO rounds (repair on sign-off-like extraction), variants `<variant>_eco` and `<variant>_eco2`; sign-off and the checks read the second |
