@@ -503,6 +503,20 @@ routed top's second ECO round cuts that row over the macro and 1.8 um beyond
 a y halo of about 2.5 um instead, which would also take the strip's top row
 out from under the partitions.
 
+The router repairs antennas against the technology LEF's ratios. It counts a
+macro's input pin at the gate area that the macro's LEF gives, but not the
+macro's own metal behind the pin, and the kit's deck joins both only when
+read strictly (``make antenna-strict``). The kit's SRAMs use up to 82.8 of
+the ratio of 200 inside the two-port macros and 122.0 inside the
+single-port one, read on their GDS alone. With ``SRAM_ANTENNA_SHARE = 1``
+the flow reads copies of their LEFs with the gate areas scaled so that the
+router keeps its own wire within the rest
+(``flow/common/sram_antenna_lef.py``). It is off in the signed-off build,
+and becomes the flow once both levels are rebuilt and signed off with it.
+A partition's abstract has no antenna values, so the top puts a diode under
+each partition input and beside each gate that a partition drives
+(``flow/lmr_top/partition_antennas.tcl``).
+
 Clock trees
 ~~~~~~~~~~~
 
