@@ -87,7 +87,9 @@ The tool's lines:
   the same GDS with the same script from 22:42: ``antenna strict:
   .../lmr_top/base_eco2/6_final.gds (lmr_top), 145 rules read, 114
   marker(s)``, 96 of them in the partition's cell and 18 in the top's (two
-  gate pairs, 206.7 and 232.9). Every step now runs with ``-k``.
+  gate pairs, 206.7 and 232.9). Every step now runs with ``-k``: ``make -k
+  bench antenna-strict`` in the same clone at ef43367 ran both halves and
+  read the same 96 and 114 markers (23:40 to 00:16).
 - Bench: failed, ``/bin/bash: line 1: build/tb/build.log: No such file or
   directory``. ``make bench`` did not make its folder, which every earlier
   session already had. Fixed: it makes the folder, and it now also fails
