@@ -67,8 +67,8 @@ SRAM slack and floorplan checks and the bench extras passed. It ended
 failed on two steps: the strict antenna check (above), and `make bench`,
 which did not make its own folder on a clean checkout; that is fixed, and
 the bench passed when rerun in the same clone at ef43367. The commits
-after f64b942 change the check steps and the bench target, and add flow
-options that are off by default; `make signoff` has not run end to end on
+after f64b942 change the check steps and the bench target, and add a flow
+option that is off by default; `make signoff` has not run end to end on
 them.
 
 | target | limit | measured | run, commit |
