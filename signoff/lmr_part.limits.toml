@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.3]
 name = "ring_clk"
 period_ns = 40
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: the 3:2 core that 52% utilization gives, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 2770000

@@ -67,3 +67,8 @@ max = 16.2
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline at RTL freeze: four partitions in one row, channels of at most 50 um, the logic strip
+[[goal]]
+figure = "die_area_um2"
+max = 14400000
