@@ -11,7 +11,6 @@ include tests/fourstate/fourstate.mk
 include tests/levels/levels.mk
 include tests/scan/scan.mk
 include tests/flat/flat.mk
-include tests/antenna/antenna.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks and the partition's flow run side by side; the
@@ -22,7 +21,7 @@ ci:
 
 ci-function: model-selftest
 	$(MAKE) --no-print-directory lock-design-bench CI_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_CORES=8
-	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-antenna-strict test-bench
+	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench
 
 # The flow's own makefile writes some results as side effects of others, so
 # it runs one job at a time whatever the outer level does.
@@ -63,14 +62,14 @@ test-sram-slack:
 # threads and the partition's sign-off on SIGNOFF_PART_CORES, 14 of the 15
 # cores. Its log is build/signoff/lmr_part.log. Once the layouts stand,
 # every step runs even when an earlier one fails, each with -k so that a
-# step of several parts (antenna-strict, bench-extra) runs them all, and the
+# step of several parts (bench-extra) runs them all, and the
 # target fails if any did.
 RELEASE_CORES ?= 8
 SIGNOFF_PART_CORES ?= 6
 SIGNOFF_RUN_OUT = build/signoff
 SIGNOFF_RUN_FLAGS ?= --release
 SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-part scan-shift-top fourstate \
-  check-levels sram-slack check-floorplan antenna-strict bench bench-extra
+  check-levels sram-slack check-floorplan bench bench-extra
 .PHONY: signoff signoff-layout signoff-part signoff-top
 signoff:
 	$(MAKE) -j1 --no-print-directory lmr_part-views FLOW_CORES=$(RELEASE_CORES)

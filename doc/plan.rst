@@ -494,25 +494,30 @@ edge, and the ring and scan ports on the south edge with ``clk`` and
 ``rst_n`` at its centre. TopMetal2 straps carry power onto the partitions'
 TopMetal1.
 
-The top's macros have a halo of 20 um in x and none in y, so the first row
-above an SRAM stands wherever the row grid puts it. Above the crystal table
-that row is 1.44 um from the macro with its N-well side down, nearer than
-the kit's N-well rule allows between the macro's N-well and the cells'. The
-routed top's second ECO round cuts that row over the macro and 1.8 um beyond
-(``flow/lmr_top/eco_round2.tcl``). A new floorplan should keep that gap with
-a y halo of about 2.5 um instead, which would also take the strip's top row
-out from under the partitions.
+The top's macros have a halo of 20 um in x and 2.5 um in y, and rows are
+cut under every halo. The x halo keeps the 40 um channels free of rows. In
+y, the kit's N-well rule wants 1.8 um of P-well between the macro's N-well,
+which reaches 0.225 um past its outline, and the cells' N-well, which
+reaches 0.39 um past a row's N-well side, so no row starts within 2.415 um
+of an SRAM. The same halo removes the strip's last row under the
+partitions, whose VDD rail would otherwise lie half inside their Metal1
+obstruction. The strip's top rail then stands 3.78 um below the
+partitions, and the TopMetal1 straps feed it along its whole length.
 
-The router repairs antennas against the technology LEF's ratios. It counts a
-macro's input pin at the gate area that the macro's LEF gives, but not the
-macro's own metal behind the pin, and the kit's deck joins both only when
-read strictly (``make antenna-strict``). The kit's SRAMs use up to 82.8 of
-the ratio of 200 inside the two-port macros and 122.0 inside the
-single-port one, read on their GDS alone. With ``SRAM_ANTENNA_SHARE = 1``
-the flow reads copies of their LEFs with the gate areas scaled so that the
-router keeps its own wire within the rest
-(``flow/common/sram_antenna_lef.py``). It is off in the signed-off build,
-and becomes the flow once both levels are rebuilt and signed off with it.
+The router repairs antennas against the technology LEF's ratios. At an
+SRAM input it counts the gate area that the macro's LEF gives, but the LEF
+has no metal behind the pin, so the router's budget leaves out the macro's
+own metal. Read on the kit's GDS alone, that metal takes up to 82.8 of the
+ratio of 200 in the two-port SRAMs and 122.0 in the single-port one, and a
+long Metal2 run into an address pin whose driver joins it only on Metal3
+can then pass the router and still exceed the rule. We design the margin
+in. Before global routing, every SRAM input pin on a net gets a diode
+(``sg13g2_antennanp``) of its own one row outside the pin edge, found by
+query over the macros' pins (``flow/common/sram_antennas.tcl``, at both
+levels). The net's diffusion then joins it on Metal1 next to the pin,
+whatever the router does above. That is 1,264 diodes in a partition and
+790 at the top, each adding about 1.1 fF to its pin. Sign-off's antenna,
+DRC and LVS checks judge the result.
 A partition's abstract has no antenna values, so the top puts a diode under
 each partition input and beside each gate that a partition drives
 (``flow/lmr_top/partition_antennas.tcl``).

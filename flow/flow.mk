@@ -54,11 +54,9 @@ lmr_top-place: lmr_part-abstract
 
 # ECO
 # The routed top is mended on its routed database by flow/common/eco.tcl,
-# with the top's own step flow/lmr_top/eco.tcl (the VDD rail on the
-# partitions' edge), on parasitics extracted as sign-off extracts them, in a
-# variant of its own
+# on parasitics extracted as sign-off extracts them, in a variant of its own
 # that starts as a copy of the routed one, so that the routed variant stays
-# as it was routed. The stock final report and GDS steps then run on the
+# as it was routed. The ECO repairs timing and electrical misses only. The stock final report and GDS steps then run on the
 # result. The ECO repairs to margins of 0.05 ns; the flow's hold margin of
 # 0.15 ns covers the estimates before routing. A second round (below) goes on
 # from the first round's result.
@@ -69,14 +67,13 @@ TOP_ECO_FLOW = $(ORFS) NUM_CORES=$(ECO_CORES) DESIGN_CONFIG=flow/lmr_top/config.
 .PHONY: lmr_top-eco
 lmr_top-eco: lmr_top-finish
 	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl \
-  flow/lmr_top/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp -p $(TOP_RESULTS)/* $(TOP_ECO_RESULTS)/
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.gds
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=7_eco_parasitics
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_TCL=flow/lmr_top/eco.tcl \
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.05
 	$(TOP_ECO_FLOW) do-6_report do-gds
 
@@ -88,8 +85,9 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 # corner 1.2 times the platform's, the median ratio of extracted to estimated
 # capacitance over 60 long nets of that run; 0.94 at the fast corner, scaled
 # by sign-off's 0.88 against 1.12), repairs to wider margins, and takes the
-# top's second step flow/lmr_top/eco_round2.tcl. Both rounds run on a fixed
-# eight threads, so that a rerun repeats them.
+# top's own step flow/lmr_top/eco_round2.tcl (port drivers and SRAM input
+# slews). Both rounds run on a fixed eight threads, so that a rerun repeats
+# them.
 ECO_CORES = 8
 TOP_ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 TOP_ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(TOP_ECO2_VARIANT)
@@ -99,7 +97,7 @@ TOP_ECO2_FLOW = $(ORFS) NUM_CORES=$(ECO_CORES) DESIGN_CONFIG=flow/lmr_top/config
 lmr_top-eco2: lmr_top-eco
 	$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl \
-  flow/lmr_top/eco.tcl flow/lmr_top/eco_round2.tcl
+  flow/lmr_top/eco_round2.tcl
 	rm -rf $(TOP_ECO2_RESULTS)
 	mkdir -p $(TOP_ECO2_RESULTS)
 	cp -p $(TOP_ECO_RESULTS)/* $(TOP_ECO2_RESULTS)/

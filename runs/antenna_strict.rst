@@ -108,3 +108,21 @@ Open: the top has not been built on ``antfix``, and the remaining buffer on
 ``core_rst_n`` needs a margin in the repair after detailed routing or a
 diode of its own. Until both levels are rebuilt with the fix and pass, the
 strict check fails and ``make signoff`` lists it as a failed step.
+
+Withdrawn
+---------
+
+The strict check and the ``SRAM_ANTENNA_SHARE`` option were removed from the
+repository after this run. The check judged a rule that sign-off's own decks
+judge, from an edited copy of the kit's deck, and the option routed against
+edited copies of the kit's SRAM views. Neither belongs in the project's
+flow or checks, so ``make antenna-strict``, its failing case and CI step,
+``flow/common/sram_antenna_lef.py`` and the README rows went with them.
+
+The observation stands. The kit's SRAM views give a gate area at each input
+pin but no metal behind it, so the router's antenna budget at an SRAM input
+leaves out the macro's own metal. The margin is now designed in with the
+kit's own cells: a diode beside every SRAM input pin at both levels, placed
+by ``flow/common/sram_antennas.tcl`` before global routing (Specification,
+Floorplan). Sign-off's antenna, DRC and LVS checks judge the result; the
+figures above were not measured again.

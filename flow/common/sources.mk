@@ -16,19 +16,7 @@ export SDC_FILE = $(FLOW_SDC)
 
 # KIT MACROS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# With SRAM_ANTENNA_SHARE = 1 the flow reads run-time copies of the macros'
-# LEFs whose gate areas leave room for each macro's own metal in the antenna
-# check (flow/common/sram_antenna_lef.py). Off by default until both levels
-# are rebuilt and signed off with it.
-SRAM_ANTENNA_SHARE ?= 0
-ifeq ($(SRAM_ANTENNA_SHARE),1)
-  SRAM_LEF_DIR = $(abspath $(or $(WORK_HOME),build/flow))/sram_lef
-  $(foreach m,$(SRAM_MACROS),$(if $(shell mkdir -p $(SRAM_LEF_DIR) && python3 flow/common/sram_antenna_lef.py \
-    $(SRAM_DIR)/lef/$(m).lef $(SRAM_LEF_DIR)/$(m).lef $(m) >/dev/null && echo ok),,$(error no LEF copy for $(m))))
-  export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_LEF_DIR)/$(m).lef)
-else
-  export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
-endif
+export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)

@@ -71,3 +71,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 include flow/common/stages.mk
 $(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: flow/common/sram_antennas.tcl flow/common/routing_layers.tcl

@@ -45,7 +45,13 @@ export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export IO_CONSTRAINTS = flow/lmr_top/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/lmr_top/macros.tcl
 # The x halo keeps the 40 um channels free of rows, so they carry only wires.
-export MACRO_PLACE_HALO = 20 0
+# The y halo cuts every row that starts less than 2.5 um from a macro edge.
+# Over an SRAM such a row would put its cells' N-well within the 1.8 um of
+# P-well that the kit's NW.b1 rule wants from the macro's own N-well, which
+# reaches 0.225 um past its outline. Under the partitions it removes the
+# strip's last row, whose VDD rail would lie half inside their Metal1
+# obstruction, so that the strip's top rail stands 3.78 um below them.
+export MACRO_PLACE_HALO = 20 2.5
 export TAPCELL_TCL = flow/common/rows.tcl
 export PDN_TCL = flow/lmr_top/pdn.tcl
 
@@ -90,4 +96,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 include flow/common/stages.mk
 $(STAGE_RESULTS)/4_1_cts.odb: flow/lmr_part/sram_clock.tcl flow/lmr_top/clock_trunk.tcl flow/lmr_top/clock_balance.tcl \
   flow/lmr_top/clock_fanout.tcl flow/lmr_top/partition_outputs.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: flow/lmr_top/partition_antennas.tcl flow/common/routing_layers.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: flow/common/sram_antennas.tcl flow/lmr_top/partition_antennas.tcl flow/common/routing_layers.tcl

@@ -1,79 +1,9 @@
 # The top's own step in the second round of the routed-database ECO
 # (flow/common/eco.tcl, flow/flow.mk), on parasitics extracted from the first
-# round's result. It repeats the first round's step, which finds nothing left
-# to trim, and then mends what the first round left and the repair does not
+# round's result. It mends what the first round left and the repair does not
 # reach.
-source [file join [file dirname [info script]] eco.tcl]
-
-# N-well spacing at the SRAMs' edges. A macro's N-well reaches 0.225 um past
-# its outline, and a row's cells carry theirs 0.39 um past the row's N-well
-# side. The kit's rule NW.b1 wants 1.8 um of P-well between N-wells of
-# different nets, so a row whose N-well side faces a macro edge nearer than
-# 2.415 um may hold no cell there. The first row above the crystal table's
-# SRAM lies 1.44 um above it, N-well side down, and sign-off's DRC read one
-# NW.b1 marker along the whole edge (run lmr_top_close_eco). Such a row is
-# cut over the macro's width and 1.8 um on each side; its cells go back to
-# the placer, which sets them on the nearest free sites, and the fill leaves
-# the gap empty.
-set wells_reach [expr {round(2.415 * [$rails_block getDbUnitsPerMicron])}]
-set wells_side [expr {round(1.8 * [$rails_block getDbUnitsPerMicron])}]
-set wells_macros {}
-foreach inst [$rails_block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match RM_* [[$inst getMaster] getName]]} {
-    lappend wells_macros [$inst getBBox]
-  }
-}
+set eco_block [ord::get_db_block]
 set ::eco_round2_moved {}
-set wells_cut 0
-set wells_freed 0
-foreach row [$rails_block getRows] {
-  set rbox [$row getBBox]
-  set orient [$row getOrient]
-  foreach mbox $wells_macros {
-    set above [expr {$orient eq "MX" && [$rbox yMin] >= [$mbox yMax] && [$rbox yMin] < [$mbox yMax] + $wells_reach}]
-    set below [expr {$orient eq "R0" && [$rbox yMax] <= [$mbox yMin] && [$rbox yMax] > [$mbox yMin] - $wells_reach}]
-    if {!($above || $below)} {
-      continue
-    }
-    set cx1 [expr {max([$mbox xMin] - $wells_side, [$rbox xMin])}]
-    set cx2 [expr {min([$mbox xMax] + $wells_side, [$rbox xMax])}]
-    if {$cx1 >= $cx2} {
-      continue
-    }
-    set site [$row getSite]
-    set sw [$site getWidth]
-    lassign [$row getOrigin] ox oy
-    set nsites [$row getSiteCount]
-    set left [expr {($cx1 - $ox) / $sw}]
-    set right [expr {($cx2 - $ox + $sw - 1) / $sw}]
-    set name [$row getName]
-    set dir [$row getDirection]
-    set spacing [$row getSpacing]
-    odb::dbRow_destroy $row
-    if {$left > 0} {
-      odb::dbRow_create $rails_block ${name}_a $site $ox $oy $orient $dir $left $spacing
-    }
-    if {$right < $nsites} {
-      odb::dbRow_create $rails_block ${name}_b $site [expr {$ox + $right * $sw}] $oy $orient $dir \
-        [expr {$nsites - $right}] $spacing
-    }
-    set gx1 [expr {$ox + $left * $sw}]
-    set gx2 [expr {$ox + $right * $sw}]
-    foreach inst [$rails_block getInsts] {
-      set ibox [$inst getBBox]
-      if {[$inst getPlacementStatus] eq "LOCKED" && [$ibox yMin] == [$rbox yMin]
-          && [$ibox xMax] > $gx1 && [$ibox xMin] < $gx2} {
-        $inst setPlacementStatus PLACED
-        lappend ::eco_round2_moved $inst
-        incr wells_freed
-      }
-    }
-    incr wells_cut
-    puts "eco: row $name cut from [expr {$gx1 / 1000.0}] to [expr {$gx2 / 1000.0}] um"
-    break
-  }
-}
-puts "eco: $wells_cut rows cut at macro edges, $wells_freed cells to place again"
 
 # Output ports' drivers on the extracted parasitics. The repair leaves a net
 # that reaches a port alone, and scan_out[8] runs 4.7 mm from the last flop
@@ -82,7 +12,7 @@ puts "eco: $wells_cut rows cut at macro edges, $wells_freed cells to place again
 # that keeps a quarter of its limit (the slow Liberty's max_capacitance).
 set ports_limits {1 0.3 2 0.6 4 1.2 8 2.4 16 4.8}
 set ports_sized 0
-foreach bterm [$rails_block getBTerms] {
+foreach bterm [$eco_block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
@@ -137,7 +67,7 @@ foreach line [split $slews_text "\n"] {
   if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> iname mname]} {
     continue
   }
-  set macro [$rails_block findInst $iname]
+  set macro [$eco_block findInst $iname]
   if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
     continue
   }
@@ -157,7 +87,7 @@ foreach line [split $slews_text "\n"] {
   lappend slews_done [$driver getName]
   set pbox [$pin getBBox]
   set mbox [$macro getBBox]
-  set row_h [[[lindex [$rails_block getRows] 0] getSite] getHeight]
+  set row_h [[[lindex [$eco_block getRows] 0] getSite] getHeight]
   set x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
   if {[$pbox yMax] >= [$mbox yMax]} {
     set y [expr {[$mbox yMax] + 2 * $row_h}]
@@ -196,7 +126,7 @@ proc ::eco_round2_upsize {inst min_size} {
   return ""
 }
 set cones_sized 0
-foreach macro [$rails_block getInsts] {
+foreach macro [$eco_block getInsts] {
   if {![[$macro getMaster] isBlock] || ![string match RM_* [[$macro getMaster] getName]]} {
     continue
   }
