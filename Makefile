@@ -21,7 +21,7 @@ ci:
 
 ci-function: model-selftest
 	$(MAKE) --no-print-directory lock-design-bench CI_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_CORES=8
-	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench
+	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench test-handoff
 
 # The flow's own makefile writes some results as side effects of others, so
 # it runs one job at a time whatever the outer level does.
@@ -97,20 +97,99 @@ signoff-top:
 	$(SIGNOFF) run signoff/lmr_top.toml $(SIGNOFF_RUN_FLAGS) -j $(RELEASE_CORES) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN_OUT)/lmr_top
 
 # HAND-OFF VIEWS
-# What chip integration takes from each level: GDS, netlist, the flow's
-# extracted SPEF and the mode constraints, and for the partition its LEF and
-# a Liberty view per corner. Sign-off's own extraction at every corner stays
-# in each level's sign-off run folder, under parasitics.
+# What chip integration takes from both levels once make signoff has run:
+# the top's GDS, which holds the partitions, and for each level its LEF
+# abstract, a Liberty view per corner, the netlist that sign-off wrote, the
+# parasitics that sign-off extracted at each corner and the constraints of
+# each mode. handoff-views reads the routed results and the sign-off runs
+# and writes views from them, and never starts the physical flow.
 HANDOFF = build/handoff
-.PHONY: handoff
+HANDOFF_CORES = 2
+HANDOFF_CORNERS = slow typ fast
+SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func bist shift
+.PHONY: handoff handoff-views handoff-top-views test-handoff
 handoff: signoff-layout
-	mkdir -p $(HANDOFF)/lmr_part $(HANDOFF)/lmr_top
-	for level in lmr_part lmr_top; do \
-	  results=$(FLOW_WORK)/results/ihp-sg13g2/$$level/$(FLOW_VARIANT)$$([ $$level = lmr_top ] && echo $(TOP_FINAL_SUFFIX)); \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level/func.sdc constraints/$$level/bist.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
-	done
-	cp $(PART_RESULTS)/lmr_part.lef $(PART_RESULTS)/lmr_part_slow.lib $(PART_RESULTS)/lmr_part_typ.lib \
-	  $(PART_RESULTS)/lmr_part_fast.lib $(HANDOFF)/lmr_part/
+	$(MAKE) --no-print-directory handoff-views
+
+# The top's views are written as the partition's are, one corner a session,
+# from its final database, and its LEF pins then get their gate and diffusion
+# areas. The top's configuration names only the partition's slow and fast
+# views, so the typical one is given in the environment, where the
+# configuration's list adds to it instead of replacing it. The views are
+# written again when a database, partition view or script is newer.
+TOP_VIEWS = $(TOP_FINAL_RESULTS)/lmr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL_RESULTS)/lmr_top_$(corner).lib)
+TOP_VIEW_INPUTS = $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PART_RESULTS)/lmr_part_$(corner).lib) \
+  flow/common/abstract.tcl flow/common/abstract_antenna.py
+TOP_VIEW_FLOW = ADDITIONAL_TYP_LIBS=$(PART_RESULTS)/lmr_part_typ.lib $(ORFS) NUM_CORES=$(HANDOFF_CORES) \
+  DESIGN_CONFIG=flow/lmr_top/config.mk FLOW_VARIANT=$(FLOW_VARIANT)$(TOP_FINAL_SUFFIX) \
+  PARTITION_VIEWS=$(PART_RESULTS) ABSTRACT_SOURCE=6_final
+handoff-top-views:
+	@stale=; for view in $(TOP_VIEWS); do for input in $(TOP_VIEW_INPUTS); do \
+	  if [ ! -e $$view ] || [ $$input -nt $$view ]; then stale=1; fi; \
+	done; done; \
+	if [ -n "$$stale" ]; then \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(TOP_VIEW_FLOW) run RUN_SCRIPT=flow/common/abstract.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  done; \
+	  $(TOP_VIEW_FLOW) run RUN_SCRIPT=flow/common/abstract_antenna.py RUN_LOG_NAME_STEM=abstract_antenna \
+	    || { rm -f $(TOP_FINAL_RESULTS)/lmr_top.lef; exit 1; }; \
+	fi
+
+# Each hand-off file as NAME=SOURCE, for a level and its results folder.
+handoff_level = $(1)/$(1).lef=$(2)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib) \
+  $(1)/$(1).v=$(SIGNOFF_RUN_OUT)/$(1)/layout/final.v \
+  $(1)/$(1).pg.v=$(SIGNOFF_RUN_OUT)/$(1)/layout/final.pg.v \
+  $(foreach corner,$(SIGNOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(SIGNOFF_RUN_OUT)/$(1)/parasitics/$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc=constraints/$(1)/$(mode).sdc)
+HANDOFF_FILES = lmr_top/lmr_top.gds=$(TOP_FINAL_RESULTS)/6_final.gds \
+  $(call handoff_level,lmr_part,$(PART_RESULTS)) $(call handoff_level,lmr_top,$(TOP_FINAL_RESULTS))
+handoff_names = $(foreach file,$(1),$(firstword $(subst =, ,$(file))))
+
+# The constraints keep their folders, so that a mode that sources another
+# finds it from the hand-off's root. The manifest refuses a file that is
+# missing or empty, or that differs from what sign-off judged.
+handoff-views: handoff-top-views
+	HANDOFF_GDS=$(TOP_FINAL_RESULTS)/6_final.gds HANDOFF_TOP=lmr_top HANDOFF_BLOCK=lmr_part \
+	  HANDOFF_BLOCK_LEF=$(PART_RESULTS)/lmr_part.lef klayout -zz -r scripts/check_handoff_gds.py
+	python3 scripts/handoff_manifest.py write $(HANDOFF) --target $@ --flow-work $(FLOW_WORK) \
+	  --run lmr_part $(FLOW_VARIANT) $(PART_RESULTS) $(SIGNOFF_RUN_OUT)/lmr_part \
+	  --run lmr_top $(FLOW_VARIANT)$(TOP_FINAL_SUFFIX) $(TOP_FINAL_RESULTS) $(SIGNOFF_RUN_OUT)/lmr_top \
+	  $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py check $(HANDOFF) $(call handoff_names,$(HANDOFF_FILES))
+
+# A complete small hand-off must pass, and then fail once a view is removed,
+# once one is emptied, and once sign-off has judged another database; a top
+# GDS that places the partition's empty abstract cell must fail too.
+HANDOFF_CASE = tests/cases/handoff_views
+HANDOFF_TEST = build/checks/handoff
+HANDOFF_CASE_FILES = lmr_top/lmr_top.lef=$(HANDOFF_CASE)/flow/results/ihp-sg13g2/lmr_top/base_eco2/lmr_top.lef \
+  lmr_top/lmr_top_slow_1p08V_125C.spef=$(HANDOFF_CASE)/signoff/lmr_top/parasitics/slow_1p08V_125C.spef \
+  constraints/lmr_top/func.sdc=constraints/lmr_top/func.sdc
+handoff_case = python3 scripts/handoff_manifest.py write $(HANDOFF_TEST)/views --target test-handoff \
+  --flow-work $(HANDOFF_CASE)/flow \
+  --run lmr_top base_eco2 $(HANDOFF_CASE)/flow/results/ihp-sg13g2/lmr_top/base_eco2 $(HANDOFF_CASE)/$(1)/lmr_top \
+  $(HANDOFF_CASE_FILES)
+HANDOFF_CASE_CHECK = python3 scripts/handoff_manifest.py check $(HANDOFF_TEST)/views $(call handoff_names,$(HANDOFF_CASE_FILES))
+test-handoff:
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)
+	$(call handoff_case,signoff)
+	$(HANDOFF_CASE_CHECK)
+	rm $(HANDOFF_TEST)/views/lmr_top/lmr_top.lef
+	$(HANDOFF_CASE_CHECK) > $(HANDOFF_TEST)/missing.log; test $$? -eq 1
+	grep -qx 'HANDOFF CHECK FAILED: 1 item(s): lmr_top/lmr_top.lef is missing' $(HANDOFF_TEST)/missing.log
+	$(call handoff_case,signoff)
+	: > $(HANDOFF_TEST)/views/lmr_top/lmr_top_slow_1p08V_125C.spef
+	$(HANDOFF_CASE_CHECK) > $(HANDOFF_TEST)/empty.log; test $$? -eq 1
+	grep -qx 'HANDOFF CHECK FAILED: 1 item(s): lmr_top/lmr_top_slow_1p08V_125C.spef is empty' $(HANDOFF_TEST)/empty.log
+	$(call handoff_case,signoff_stale) > $(HANDOFF_TEST)/stale.log; test $$? -eq 1
+	grep -qx 'HANDOFF FAILED: sign-off run $(HANDOFF_CASE)/signoff_stale/lmr_top judged another $(HANDOFF_CASE)/flow/results/ihp-sg13g2/lmr_top/base_eco2/6_final.odb' \
+	  $(HANDOFF_TEST)/stale.log
+	CASE_GDS=$(HANDOFF_TEST)/empty_partition.gds klayout -zz -r $(HANDOFF_CASE)/empty_partition.py
+	HANDOFF_GDS=$(HANDOFF_TEST)/empty_partition.gds HANDOFF_TOP=lmr_top HANDOFF_BLOCK=lmr_part \
+	  HANDOFF_BLOCK_LEF=$(HANDOFF_CASE)/partition.lef klayout -zz -r scripts/check_handoff_gds.py > $(HANDOFF_TEST)/gds.log; test $$? -eq 1
+	grep -qx 'GDS CHECK FAILED: cell lmr_part in $(HANDOFF_TEST)/empty_partition.gds has 0 shapes and 0 cell instances' \
+	  $(HANDOFF_TEST)/gds.log
