@@ -13,6 +13,10 @@ set insertion_limit 5.1
 set skew_limit 0.7
 set sram_limit 0.5
 
+# The SRAM clock window comes from FLAT_SRAM_WINDOW, as the least and the
+# greatest offset in ns. The requirements name 19 SRAM macros.
+set sram_count 19
+
 # A loaded driver without full parasitics is timed with part of its wire
 # missing. None is left once the antenna diodes are back, so the bound only
 # allows a stray name mismatch. A SPEF of the wrong layout, or a copy left
@@ -402,6 +406,96 @@ foreach clock {clk ring_clk} {
 }
 close $latency
 stage clocks
+
+# SRAM CLOCK WINDOW
+# The latest clock pin of each SRAM against the mean of the registers that
+# it exchanges data with: its bank's own pipeline two levels above u_sram,
+# or at the top, where the FIFO and table wrappers hold none, one level up.
+# The tree stage takes the same groups (flow/lmr_part/sram_clock.tcl). Both
+# sides use the late arrival of a rise from clk.
+proc clk_arrival {pin} {
+  set latest ""
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    if {[lindex $key 0] eq "clk" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return [expr {$latest eq "" ? "" : [ns $latest]}]
+}
+
+set sram_window $::env(FLAT_SRAM_WINDOW)
+if {[llength $sram_window] != 2 || ![string is double -strict [lindex $sram_window 0]]
+    || ![string is double -strict [lindex $sram_window 1]]} {
+  error "FLAT_SRAM_WINDOW '$sram_window' is no pair of offsets in ns"
+}
+lassign $sram_window window_low window_high
+if {[llength $srams] != $sram_count} {
+  error "[llength $srams] SRAM macros in the flat design, not $sram_count"
+}
+
+set registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[string first u_sram $name] < 0} {
+    lappend registers $name $pin
+  }
+}
+
+foreach instance $srams {
+  set name [string map {\\ ""} [get_full_name $instance]]
+  set cell [get_name [$instance liberty_cell]]
+  set split [string last / $name]
+  set path [string range $name 0 $split]
+  set local [split [string range $name [expr {$split + 1}] end] .]
+
+  set group {}
+  set tried {}
+  for {set depth [expr {min(2, [llength $local] - 1)}]} {$depth > 0 && ![llength $group]} {incr depth -1} {
+    set prefix $path[join [lrange $local 0 [expr {$depth - 1}]] .]
+    lappend tried $prefix
+    foreach {register pin} $registers {
+      if {[string first $prefix. $register] == 0} {
+        lappend group $pin
+      }
+    }
+  }
+  set group_arrivals [lmap pin $group { clk_arrival $pin }]
+  set unclocked [llength [lsearch -all -exact $group_arrivals ""]]
+
+  set latest ""
+  set latest_pin ""
+  set unreached {}
+  foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+    if {![get_property [$pin liberty_port] is_clock]} {
+      continue
+    }
+    set arrival [clk_arrival $pin]
+    if {$arrival eq ""} {
+      lappend unreached [get_property $pin lib_pin_name]
+    } elseif {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_property $pin lib_pin_name]
+    }
+  }
+
+  set check "sram_clock $name"
+  if {![llength $group]} {
+    report_check $check 0 "$cell, no register on clk under [join $tried { or }]"
+  } elseif {$unclocked} {
+    report_check $check 0 "$cell, $unclocked of [llength $group] registers under $prefix without a clk arrival"
+  } elseif {[llength $unreached]} {
+    report_check $check 0 "$cell, no clk arrival at [join $unreached]"
+  } elseif {$latest eq ""} {
+    report_check $check 0 "$cell, no clock pin"
+  } else {
+    set mean [expr {[tcl::mathop::+ {*}$group_arrivals] / [llength $group_arrivals]}]
+    set offset [expr {$latest - $mean}]
+    report_check $check [expr {$offset >= $window_low && $offset <= $window_high}] \
+      [format "%s %+.4f ns (window %s to %s), %s at %.3f ns, mean %.3f ns over %d registers under %s" \
+        $cell $offset $window_low $window_high $latest_pin $latest $mean [llength $group] $prefix]
+  }
+}
+stage "sram clock"
 
 # SRAM PATHS
 proc worst_setup {args} {
