@@ -1,0 +1,452 @@
+LMR preview engine integration notes
+====================================
+
+The LMR preview engine is one block of the acquisition chip. The chip takes
+``lmr_top`` as a hard macro, with the four ``lmr_part`` partitions already
+merged into its layout. ``lmr_part`` is kept as a block of its own, with its
+abstract and budgets, so that another top can reuse it. What the engine does
+is in the LMR preview engine specification, and what is seen at its ports
+and ring registers is in the LMR interface specification.
+
+Both levels have signed off (runs ``lmr_part_s4`` and
+``lmr_top_close_eco2c``) and signed off again in the release run of
+``make signoff`` from a clean checkout (run ``make_signoff_f64b942``). Unless
+another run is named, every figure below was read from that run's routed
+databases, views and reports. The layout is now being rebuilt with two
+floorplan changes (LMR preview engine specification, Floorplan): a 2.5 um
+y halo at the top's macros, which also removes the strip's last row under
+the partitions, and an antenna diode beside every SRAM input pin at both
+levels. The outline, the pins and the power straps stay as they are. Clock
+arrivals, IR drop, Liberty values and the antenna diodes at the ports
+depend on placement and routing, so they will change, and the rebuild's own
+run will give them. The rebuild has not been signed off yet.
+
+Outline and pins
+----------------
+
+The die is 8264.64 x 1735.02 um and the core runs from (11.52, 11.34) to
+(8253.12, 1723.68) um. The four partitions stand in one row against the
+core's north edge (y 362.88 to 1723.68 um), from ``u_part0`` at x = 11.52 um
+to ``u_part3`` at x = 6222.72 um, 40 um apart. The 351.54 um logic strip
+below them holds the top's logic and, against its south edge, the two event
+FIFO macros and the crystal table.
+
+Every signal pin sits on the die edge. Pin shapes are 0.20 x 0.72 um on
+Metal2 (south edge) and 0.72 x 0.20 um on Metal3 (west and east edges).
+
+=====================  ================================================  =====  =========  =====  ======================
+Group                  Ports                                             Side   Layer      Count  Span (um)
+=====================  ================================================  =====  =========  =====  ======================
+event                  ``evt_valid``, ``evt_ready``,                     west   Metal3     66     y 215.46 to 270.06
+                       ``evt_data[63:0]``
+drain                  ``drn_valid``, ``drn_ready``, ``drn_last``,       east   Metal3     67     y 83.58 to 299.46
+                       ``drn_data[63:0]``
+core clock and reset   ``clk``, ``rst_n``                                south  Metal2     2      x 4082.40 to 4083.36
+ring                   ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``,   south  Metal2     18     x 962.40 to 7355.04
+                       ``ring_out[7:0]``
+scan                   ``scan_en``, ``scan_mode``, ``scan_in[27:0]``,    south  Metal2     58     x 2.40 to 7039.20
+                       ``scan_out[27:0]``
+supply                 ``VDD``, ``VSS``                                  face   TopMetal2  29+29  straps across the core
+=====================  ================================================  =====  =========  =====  ======================
+
+``flow/lmr_top/pins.tcl`` fixes the regions: the event and drain pins stay
+within the strip's height, ``clk`` and ``rst_n`` within 100 um of the south
+edge's centre, and the ring and scan pins anywhere on the south edge.
+Within a region the pin placer chooses the position, so the LEF of the
+hand-off is the reference for exact positions.
+
+The chip keeps clear of the whole outline on every layer:
+
+* The top routes signals on Metal2 to TopMetal1 and its clock nets on
+  Metal4 and Metal5. Sign-off found no net above TopMetal1 and 2,332 um of
+  signal wire on TopMetal1.
+* TopMetal1 power straps run up the strip and the channels, and Metal5
+  straps cover the SRAMs.
+* The partitions obstruct Metal1 to TopMetal1 over their whole core.
+* TopMetal2 carries the block's own supply straps across the whole core
+  (next section).
+
+Cells and rows stay inside the core, 11.52 um in from the west and east
+edges and 11.34 um from the south and north edges. In that margin lie only
+the pins, the wires into them and the ends of the supply straps, so a
+neighbouring block may abut the outline. We have not run the kit's DRC on
+the block with a neighbour abutted.
+
+Power connection
+----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block.
+The supply pins are the top's TopMetal2 straps (``flow/lmr_top/pdn.tcl``):
+
+* 29 ``VSS`` and 29 ``VDD`` straps, horizontal, 4.0 um wide, 4.0 um apart,
+  at a pitch of 60.0 um, each running the core's full width from x = 11.52
+  to 8253.12 um.
+* ``VSS`` straps centred at y = 21.34 + 60k um and ``VDD`` straps at
+  y = 29.34 + 60k um, for k = 0 to 28.
+
+Below them, TopMetal1 straps (2.2 um wide, pitch 75.6 um) feed the strip's
+rails, and the TopMetal2 straps drop onto each partition's own TopMetal1
+straps, which are the partition's supply pins. TopMetal2 is the kit's top
+metal, so the chip cannot reach the straps from above. It feeds them at
+their west and east ends on TopMetal2, where they stop 11.52 um inside the
+outline. A chip grid of horizontal TopMetal2 straps at the same pitch and
+offset can run straight into them.
+
+The 3% static IR limit is split evenly between the levels (Timing and power
+budgets, Static IR drop). Measured drops:
+
+=========================  =======  =======  =======  ================================================
+Level                      Limit    VDD      VSS      Source
+=========================  =======  =======  =======  ================================================
+partition                  1.5%     0.059%   0.060%   sign-off ``lmr_part``, run ``make_signoff_f64b942``
+top                        1.5%     0.083%   0.106%   sign-off ``lmr_top``, run ``make_signoff_f64b942``
+sum                        3.0%     0.141%   0.166%   ``make check-levels``, run ``make_signoff_f64b942``
+=========================  =======  =======  =======  ================================================
+
+The analysis is static, at the 108.5 mW that the top draws on the
+testbench's workload run at the typical corner, with each partition counted
+at its own 18.68 mW and glitch power left out (sign-off ``power``, run
+``make_signoff_f64b942``). It holds every TopMetal2 strap at the ideal
+supply along its whole length. The drop along the straps and in the chip's
+grid and package is therefore not in these figures. It falls to the chip's
+own budget, outside the block's 3%. The top's worst drop lies near the
+strip's west end (``clock_balance_159`` at (365, 239) um). In the rebuild
+the strip's top rail becomes ``VSS``, fed by every TopMetal1 strap, so the
+top's drop will be measured again.
+
+Clock insertion
+---------------
+
+The port budgets of both levels count from the mean clock arrival at the
+level's own registers (Timing and power budgets, Partition port budgets).
+The coincidence processor and the host link are built to the same
+insertion, so the chip brings their register clocks to the mean arrivals
+below, counted from the edge at our ``clk`` and ``ring_clk`` ports. Any
+difference comes out of the port budgets of the next section. The figures
+are taken with the constraints' ``sg13g2_buf_4`` driving each clock port and
+5% derates.
+
+==============================================  ===============  ===============  ===============  ====================
+Figure (ns)                                     slow             typical          fast             Source
+==============================================  ===============  ===============  ===============  ====================
+``clk``, mean at the top's registers            2.791            1.817            1.259            sign-off ``lmr_top``
+``clk``, top's port registers about that mean   0.219            0.146            0.096            sign-off ``lmr_top``
+``clk``, insertion over all 16,466 sinks        2.429 to 3.227   1.578 to 2.113   1.097 to 1.478   flat timing
+``clk``, flat skew                              0.517            0.352            0.253            flat timing
+``ring_clk``, mean at the top's registers       3.521            2.314            1.623            sign-off ``lmr_top``
+``ring_clk``, port registers about that mean    0.057            0.030            0.017            sign-off ``lmr_top``
+``ring_clk``, insertion over all 685 sinks      3.290 to 3.733   2.168 to 2.499   1.523 to 1.762   flat timing
+``ring_clk``, flat skew                         0.092            0.098            0.075            flat timing
+==============================================  ===============  ===============  ===============  ====================
+
+All rows are from run ``make_signoff_f64b942`` (flat timing by ``make
+flat-timing`` on ``base_eco2``, the same figures as run
+``lmr_top_close_eco2c``). The limits are 5.1 ns of insertion and 0.7 ns of
+skew. In the flat run the partitions' registers sit at a mean of 2.950 ns
+on ``clk`` at the slow corner, 0.159 ns after the top's, within the 0.2 ns
+offset that the budgets allow. The rebuild moves cells in the strip, so
+these figures will come again from its own sign-off and flat timing runs.
+
+Port budgets
+------------
+
+The top's constraints (``constraints/lmr_top``, one file per mode) and its
+sign-off limits state the same budgets. Delays count from the mean arrival
+above.
+
+=====================================  ============  ============  ============  ==============
+Ports                                  Clock         Input (ns)    Output (ns)   Modes
+=====================================  ============  ============  ============  ==============
+``evt_valid``, ``evt_data``            ``clk``       4.3 / 0.0                   all
+``evt_ready``                          ``clk``                     4.3 / 0.0     all
+``drn_ready``                          ``clk``       5.2 / 0.0                   all
+``drn_valid``, ``drn_data``,           ``clk``                     5.2 / 0.0     all
+``drn_last``
+``ring_in`` / ``ring_out``             ``ring_clk``  16.0 / 0.0    16.0 / 0.0    all
+``scan_in`` / ``scan_out``             see below     16.0 / 0.0    16.0 / 0.0    ``shift``
+=====================================  ============  ============  ============  ==============
+
+Each pair is the ``-max`` and ``-min`` delay, so the chip's side of an
+event input takes at most 4.3 ns from its clock to our pin, and the block
+meets hold with no delay outside. The block assumes:
+
+* An ``sg13g2_buf_4`` driving every input, clocks included, and 10 fF on
+  every output, with a fanout of at most 8.
+* Clock uncertainty of 0.3 ns for setup and 0.05 ns for hold, and 5% early
+  and late derates on cells and nets.
+* ``scan_en`` and ``scan_mode`` static (0 in ``func`` and ``bist``, 1 in
+  ``shift``), with no budget.
+* ``rst_n`` and ``ring_rst_n`` asynchronous, each held to 10 ns from the
+  port without clock latency and with no hold check.
+
+In ``shift`` the scan inputs that open a chain of ``ring_clk`` flops
+(``scan_in[11]``, ``[15]``, ``[19]``, ``[23]`` and ``[27]``) are timed on
+``ring_clk``, and the other scan inputs and every scan output on ``clk``. In
+``func`` and ``bist`` the scan data ports carry nothing, and the
+constraints cut them with a written exception on those ports alone.
+
+Resets
+------
+
+=================  ============  =============  ==========================================================
+Reset              Domain        Minimum low    Released through
+=================  ============  =============  ==========================================================
+``rst_n``          ``clk``       20 ns          the top's ``lmr_reset_sync``, then a flop per partition
+                                                and each partition's own ``lmr_reset_sync``
+``ring_rst_n``     ``ring_clk``  80 ns          the top's ``lmr_reset_sync`` for its own station, and
+                                                each partition's own ``lmr_reset_sync``
+=================  ============  =============  ==========================================================
+
+Both resets are active low, assert asynchronously and are released through
+two flops in their own domain (LMR preview engine specification, Reset
+lengths). The minimum is two cycles of the reset's own clock, so that clock
+must run while the reset is low. The chip needs no timing between a reset's
+release and the clocks.
+
+* No order is required. Each reset may be applied alone, and the LMR
+  interface specification (Where requests meet) states what a core reset
+  alone and a ring reset alone do.
+* At power-up we hold both low with both clocks running for at least their
+  minimums and release them in either order.
+* After ``rst_n`` rises, ``evt_ready`` stays low for up to four cycles, and
+  each partition clears its banks (1024 cycles plus a few) before it takes
+  work. Events then wait in the FIFO until the host sets
+  ``COMMAND.TABLE_VALID``.
+* After ``ring_rst_n`` rises, a station takes frames from the third
+  ``ring_clk`` edge on. The host sends idle bytes while ``ring_rst_n`` is low
+  and for two cycles after.
+* ``CONTROL.PART_RESET`` resets single partitions from the ring.
+* With ``scan_mode`` high the synchronizers pass the reset port straight
+  through, and every partition's ``rst_n`` comes from ``rst_n`` directly
+  (``rtl/lmr_reset_sync.sv``, ``rtl/lmr_top.sv``), so the tester drives
+  reset itself.
+
+Scan and memory BIST
+--------------------
+
+=============  =====  ===================================================================
+Pin            Dir    Use
+=============  =====  ===================================================================
+``scan_mode``  in     test mode, high in ``shift`` and low in ``func`` and ``bist``
+``scan_en``    in     shift enable, and the test enable of every clock gate
+``scan_in``    in     28 chain inputs: 0 to 11 the top's own chains, 12 to 15 ``u_part0``
+                      and so on up to 24 to 27 ``u_part3``
+``scan_out``   out    28 chain outputs, numbered as ``scan_in``
+=============  =====  ===================================================================
+
+Every flop is a scan flop. The top holds 7,227 flops in 12 chains and each
+partition 2,451 in 4, and the 28 chains hold 602 to 613 flops (``make
+check-levels``, run ``make_signoff_f64b942``). The tester drives ``clk`` and
+``ring_clk`` in phase at 40 ns in shift. The last chain of each level opens
+with that level's ``ring_clk`` flops and passes to its ``clk`` flops through
+one lockup latch, so every chain ends on a ``clk`` flop. The shift
+simulation of the routed netlists passed through all 28 chains (``make
+scan-shift-top``, run ``make_signoff_f64b942``). We hand over no test
+patterns beyond it.
+
+Memory BIST needs no pins of its own. It runs in mode ``bist``, whose
+constraints are those of ``func``, with ``scan_en`` and ``scan_mode`` low
+and ``clk`` at 100 MHz. One broadcast write of ``COMMAND.BIST`` on the ring
+starts March C- on all 19 macros, and each station reports ``BIST_DONE``
+and one pass bit per macro in its ``STATUS`` (LMR interface specification,
+Ring). The whole run takes 10,528 ``clk`` cycles against a limit of 50,000
+(testbench run ``bist``, sign-off ``bench``, run ``make_signoff_f64b942``).
+``evt_ready`` is low from the command's arrival in the core until the run
+ends. Afterwards the FIFO and the image are empty and the crystal table is
+invalid until it is loaded again.
+
+Ring sequences for test modes
+-----------------------------
+
+The host drives the test modes through the ring and a few pins. A frame is
+six bytes, addressed to one station by hop count (the top is hop 0,
+``u_part0`` to ``u_part3`` are hops 1 to 4) or to all of them by broadcast,
+and it returns at ``ring_out`` six cycles after it entered (LMR interface
+specification, Frames). We use four sequences:
+
+* BIST. Both resets, a read of every station's ``ID``, one broadcast write
+  of ``COMMAND.BIST``, then reads of ``STATUS`` at each station until
+  ``BIST_DONE`` is set and ``BIST_BUSY`` is clear, and a check of the pass
+  bits (three at the top, four at each partition).
+* Scan entry and exit. Both resets are held low while the tester changes to
+  the shift clocks and raises ``scan_mode``. They are released, and
+  ``scan_en`` goes high for the shift. For the return, the resets go low
+  again, ``scan_mode`` falls, the function clocks resume and the resets are
+  released after their minimum. Every station then reads at its reset state.
+* Crystal table load. A write of ``TABLE_ADDR``, then one ``TABLE_DATA``
+  write per entry (the address increments), then ``COMMAND.TABLE_VALID``,
+  after which ``STATUS.TABLE_VALID`` reads set.
+* Drain. A write of ``COMMAND.DRAIN`` to the top. The image leaves on the
+  drain port as 8192 beats, the last with ``drn_last``, and
+  ``STATUS.DRAIN_BUSY`` clears after it.
+
+The cycle-by-cycle form of these sequences is the generated file
+``doc/ring_sequences.txt``, written by ``scripts/ring_sequences.py`` from
+the interface specification. ``make ring-replay`` replays it on the RTL and
+``make ring-replay-netlist`` on the routed netlists of both levels, each
+against the expected ``ring_out`` bytes.
+
+Reusing ``lmr_part``
+--------------------
+
+The partition's abstract is ``lmr_part.lef``, a ``CLASS BLOCK`` of
+2030.40 x 1360.80 um:
+
+* Every signal pin on the south edge in Metal4, from x = 707.04 to
+  1323.36 um, inside the centre column between the west and east banks.
+* 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps as supply pins, vertical,
+  2.2 um wide, pitch 75.6 um, from y = 11.12 to 1349.68 um.
+* Obstructions on Metal1 to TopMetal1 over x = 11.52 to 2018.88 um and
+  y = 0 to 1350.09 um, so TopMetal2 stays free for the parent's straps.
+* No antenna data, so the parent puts a diode under each partition input
+  and beside each gate that a partition drives, as
+  ``flow/lmr_top/partition_antennas.tcl`` does.
+
+The Liberty views are written by ``flow/common/abstract.tcl`` from the
+routed database and its extracted parasitics, one corner a session
+(``make lmr_part-views``). With two corners loaded in one session the fast
+view takes the slow clock-to-output and hides hold misses at the parent.
+Each view has its own library name, so a parent reads them as separate
+libraries. Inputs carry their setup and hold arcs against ``clk`` and
+outputs their clock-to-output arcs, with the partition's tree inside them.
+
+=========  ======================  ============  ===================  ===================
+Corner     File                    Condition     ``clk`` tree (ns)    ``ring_clk`` (ns)
+=========  ======================  ============  ===================  ===================
+slow       ``lmr_part_slow.lib``   1.08 V 125 C  0.917 to 1.246       0.406 to 0.449
+typical    ``lmr_part_typ.lib``    1.20 V 25 C   0.616 to 0.834       0.277 to 0.308
+fast       ``lmr_part_fast.lib``   1.32 V -40 C  0.455 to 0.608       0.206 to 0.230
+=========  ======================  ============  ===================  ===================
+
+The tree columns are the views' shortest and longest clock tree paths on a
+rising edge (run ``make_signoff_f64b942``). A parent brings each partition's
+clock pin to its own register target less the midpoint of these paths
+(LMR preview engine specification, Clock trees). The partition's sign-off
+reads a mean ``clk`` arrival of 1.445 ns at its registers at the slow
+corner, with its port registers within 0.052 ns of it (sign-off
+``lmr_part``, same run).
+
+Each crossing between the levels is one register-to-register cycle. The
+partition keeps 4.0 ns of each ``clk`` crossing and the parent 5.0 ns, with
+0.7 ns of flat skew taken on the far side at each level (Timing and power
+budgets, Partition port budgets). The partition's constraints and sign-off
+limits state:
+
+==========================================================  ============  =============  =============  =======
+Ports                                                       Clock         Input (ns)     Output (ns)    Modes
+==========================================================  ============  =============  =============  =======
+``desc_valid``, ``desc_last``, ``desc_data``,               ``clk``       5.7 / -0.30                   all
+``drn_start``, ``drn_credit``
+``desc_credit``, ``drn_valid``, ``drn_data``, ``drn_last``  ``clk``                      5.7 / -0.35    all
+``ring_in`` / ``ring_out``                                  ``ring_clk``  23.7 / -0.30   23.7 / -0.35   all
+``scan_in[2:0]`` / ``scan_out``                             ``clk``       23.7 / -0.30   23.7 / -0.35   shift
+``scan_in[3]``                                              ``ring_clk``  23.7 / -0.30                  shift
+==========================================================  ============  =============  =============  =======
+
+The parent puts the complementary delays on each partition's input pins
+(4.7 / -0.35 ns on ``clk``, 16.7 / -0.35 ns on ``ring_in`` and the scan
+inputs), as ``constraints/lmr_top`` does. The drivers and loads assumed are
+those of the top. ``part_id``, ``rst_n`` and ``ring_rst_n`` are held to
+10 ns without clock latency, and ``part_id`` is tied in the parent.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels to GDS, and ``make handoff-views`` then
+writes the top's LEF and Liberty views and collects the rest in
+``build/handoff`` from the routed results and the sign-off runs, without
+starting the physical flow.
+
+======================================================  =========================================================
+File                                                    Contents
+======================================================  =========================================================
+``lmr_top/lmr_top.gds``                                 the top's GDS, with the partitions' layout merged
+``<level>/<level>.lef``                                 abstract of each level, the top's with each signal
+                                                        pin's gate and diffusion areas
+``<level>/<level>_{slow,typ,fast}.lib``                 timing views of each level, one corner a session
+``<level>/<level>.v``, ``<level>/<level>.pg.v``         the netlists that sign-off wrote, without and with supply
+``<level>/<level>_<corner>.spef``                       sign-off's parasitics at ``slow_1p08V_125C``,
+                                                        ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``constraints/<level>/{func,bist,shift}.sdc``           the constraints of each mode, in their folders
+``MANIFEST``                                            file, bytes, sha256, run and source of every file
+======================================================  =========================================================
+
+The manifest refuses a file that is missing or empty, or that differs from
+what sign-off judged, and the GDS check refuses a partition cell without
+content (``make test-handoff`` holds its failing cases). ``make handoff``
+has not run yet. It will run on the rebuilt layout.
+
+Note that the SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``
+for ``at_mean_arrival``. A chip timing run without that file replaces the
+reference by the mean arrivals given in Clock insertion.
+
+Known weaknesses
+----------------
+
+The project's README (Status) lists three, all from the signed-off layout
+that the rebuild replaces:
+
+* The strip's top ``VDD`` rail under the partitions is fed only from the
+  channels. The top read 0.26% of ``VDD`` drop with it (sign-off run
+  ``lmr_top_close``), so it stood. In the rebuild the y halo removes that
+  row, and the strip's top rail is ``VSS``, fed by every TopMetal1 strap.
+* The top's macros had no halo in y. The row above the crystal table broke
+  the kit's N-well rule, and the second ECO round cut it (run
+  ``lmr_top_close_eco2c``). The rebuild keeps the gap with the 2.5 um halo.
+* The kit's antenna rule read strictly (a metal counts until a diffusion
+  joins the net) failed at both levels while sign-off, the kit's deck and
+  the router's check passed: 96 markers on 18 gates in the partition, ratios
+  200.1 to 247.2 against 200, and 114 markers on 22 gates at the top, worst
+  247.2 (run ``make_signoff_f64b942``). The check was withdrawn after that
+  run, and these figures have not been measured again.
+
+Most of those markers sat on SRAM input gates (run ``antenna_strict``),
+and their cause stays in the kit's views. An SRAM's LEF gives a gate area
+at each input pin but no metal behind it, so the router's antenna budget at
+an SRAM input leaves out the macro's own metal, up to 82.8 of the ratio of
+200 in the two-port macros and 122.0 in the single-port one. The design
+now puts a diode (``sg13g2_antennanp``) beside every SRAM input pin at both
+levels, 1,264 in each partition and 790 at the top, each adding about
+1.1 fF (LMR preview engine specification, Floorplan). The rebuild's sign-off
+will judge them.
+
+The top's own pins face the same question from the chip's routing. Besides
+the router's diodes, each top port reaches exactly one standard cell inside
+the top and no partition or SRAM pin, so the partition and SRAM diodes do
+not sit on port nets.
+
+===========================  ==================================================================  ==========  ============
+Ports                        Cell at the port net                                                Diodes      Top wire
+===========================  ==================================================================  ==========  ============
+every output                 driven by ``sg13g2_buf_8`` or ``sg13g2_buf_1``                      not needed  12 to 4899
+``evt_valid``                ``sg13g2_buf_8`` gate                                               1 of 1      751
+``evt_data``                 ``sg13g2_dlygate4sd3_1`` gate (62), ``sg13g2_buf_1`` (2)            5 of 64     13 to 427
+``drn_ready``                ``sg13g2_buf_8`` gate                                               0 of 1      1309
+``ring_in``                  ``sg13g2_buf_1`` gate                                               5 of 8      256 to 351
+``scan_in[11:0]``            ``sg13g2_buf_8`` gate (9), delay cell (2), ``sg13g2_buf_1`` (1)     3 of 12     752 to 2140
+``scan_in[27:12]``           ``sg13g2_dlygate4sd3_1`` gate                                       0 of 16     13 to 19
+``clk``, ``ring_clk``        ``sg13g2_buf_16`` gate                                              0 of 2      310
+``rst_n``, ``ring_rst_n``    ``sg13g2_buf_1`` or ``sg13g2_buf_4`` gate                           0 of 4      13 to 334
+``scan_en``, ``scan_mode``
+===========================  ==================================================================  ==========  ============
+
+The top wire is the routed length in um from the pin to the cell, read from
+the database of run ``make_signoff_f64b942``. The diodes at the ports were
+placed by the router's antenna repair (``repair_antennas``, with the extra
+round of ``flow/common/antennas.tcl``) for the top's own wire, so their
+number changes with every routing and the rebuild will have its own.
+
+* Outputs are protected. The driving buffer's drain diffusion lies on the
+  net, so the chip's wire always has a way to discharge.
+* The 14 inputs with a diode have its diffusion on the net, and the
+  hand-off LEF gives that area, so the chip's router counts it.
+* The other 94 inputs have a single gate of 0.1092 um2 (hold delay cell) to
+  1.4508 um2 (``sg13g2_buf_16``) in the kit's cell LEF, against the
+  technology LEF's cumulative ratio of 200. The hand-off LEF gives each
+  pin's gate and diffusion areas
+  (``flow/common/abstract_antenna.py``), so the chip's router counts its own
+  wire against that gate. It gives no metal areas, so, as at the SRAM
+  pins, that budget leaves out the top's own wire, which on some inputs runs
+  over 1 mm. We ask the chip to put a diode beside each of these input pins
+  on its side of the edge.
