@@ -57,7 +57,8 @@
       "+test=bist",
       "+test=table",
       "+test=overlap",
-      "+test=bist_order"
+      "+test=bist_order",
+      "+test=drop_count +limit_us=15000"
     ]
   },
   "spec": "doc/plan.rst",

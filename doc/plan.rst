@@ -511,12 +511,13 @@ own metal. Read on the kit's GDS alone, that metal takes up to 82.8 of the
 ratio of 200 in the two-port SRAMs and 122.0 in the single-port one, and a
 long Metal2 run into an address pin whose driver joins it only on Metal3
 can then pass the router and still exceed the rule. We design the margin
-in. Before global routing, every SRAM input pin on a net gets a diode
-(``sg13g2_antennanp``) of its own one row outside the pin edge, found by
-query over the macros' pins (``flow/common/sram_antennas.tcl``, at both
-levels). The net's diffusion then joins it on Metal1 next to the pin,
+in. After the repair at global routing, every SRAM input pin on a net,
+clock pins included, gets a diode (``sg13g2_antennanp``) of its own one row
+outside the pin edge, found by query over the macros' pins
+(``flow/common/sram_antennas.tcl``, at both levels). They go in after the
+repair because it counts a diode as a load and splits the net for fanout. The net's diffusion then joins it on Metal1 next to the pin,
 whatever the router does above. That is 1,264 diodes in a partition and
-790 at the top, each adding about 1.1 fF to its pin. Sign-off's antenna,
+780 at the top, each adding about 1.1 fF to its pin. Sign-off's antenna,
 DRC and LVS checks judge the result.
 A partition's abstract has no antenna values, so the top puts a diode under
 each partition input and beside each gate that a partition drives
@@ -550,3 +551,143 @@ clock tree paths), and the SRAM pins, 0.1 ns ahead of it.
 
 The port budgets, the clock insertion split, the SRAM read and write
 budgets and the IR split are derived in Timing and power budgets.
+
+Verification
+------------
+
+The top-level testbench (``tb/``) is written from this specification and
+the LMR interface specification. It drives ``lmr_top`` at its ports only,
+keeps every accepted event on a scoreboard and compares each drained image
+with the kernels of the reference model, which the case files in
+``tests/cases/`` carry. Sign-off runs the same bench for the partition,
+which it reaches through the four instances in ``lmr_top``.
+
+Test plan
+~~~~~~~~~
+
+Each run is one ``+test=NAME`` of the bench and ends in BENCH PASS or BENCH
+FAIL. The runs are listed in the design files of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - throughput with the FIFO full, two drains under full-rate traffic
+       (one with long ``drn_ready`` stalls), every accepted event in exactly
+       one image, the counters
+   * - ``collisions``
+     - event pairs that update the same words one and two cycles apart,
+       saturation at 0xFFFF in both halves of a word, a negative ``Ayy``
+   * - ``credits``
+     - back-to-back descriptors with a full FIFO and after a drain, a
+       partition held in reset under traffic, a partition reset asked for
+       during a drain
+   * - ``resets``
+     - a core reset alone in mid-traffic and in mid-drain, the registers
+       after it, a ring reset alone with a read in flight and a write at the
+       first frame; a long ring reset while events complete, after which
+       the first read of a partition's ``EVENT_COUNT`` gives zero or the new
+       count, never the one from before the reset
+   * - ``reset_sweep``
+     - a ring write with a core, ring or double reset in each cycle of its
+       transfer, and both resets at minimum length from random states
+   * - ``bist``
+     - BIST from the ring in mid-traffic, pass bits, discarded events, table
+       reload, pass bits held after events and a drain
+   * - ``table``
+     - a crystal-table write during full-rate traffic against the events'
+       reads, the drop counters
+   * - ``overlap``
+     - one partition's own BIST against events and a drain, a second
+       ``DRAIN`` or ``BIST`` while one runs, BIST while a partition is held
+       in reset
+   * - ``bist_order``
+     - BIST during a drain, ``PART_RESET`` during the top's BIST, BIST
+       written to partitions held in reset
+   * - ``drop_count``
+     - 65,540 events whose cube lies outside the image take
+       ``DROP_COUNT.OUTSIDE`` to 0xFFFF, where it stays; about a million
+       cycles, the longest run
+
+``make bench-extra`` adds runs that sign-off does not make: ``LANES`` = 2,
+a stuck read bit in one macro during BIST, and the first-slot latency
+probe. The stuck-bit runs force a macro's read data inside the design,
+which a sign-off bench may not do.
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic at each level. The table gives every survivor of the default draw
+before the ``drop_count`` run and the long ring reset were added, by its
+number in that draw, with what answers it. With them, the check leaves 2 of
+30 and 3 of 20 at the partition and 0 of 30 and 1 of 20 at the top (sign-off
+``mutants`` check of both levels on this bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Mutant
+     - Where
+     - Outcome
+   * - partition 2, ``!status_request_last`` inverted in the logic of
+       ``status_copy``
+     - ``lmr_ring_station.sv:192``
+     - Survives, as timing within the specification. The ring side copies
+       the status hold in the second cycle of the synchronized request
+       instead of the first. The hold cannot change while that request is
+       high, because it reloads only after the acknowledge has fallen again,
+       so the copy has the same value one ``ring_clk`` cycle later. Reads
+       are then up to one ring cycle older, far inside the 16 cycles
+       allowed, and return zero one cycle longer after a ring reset. No
+       test from the specifications can tell the two apart.
+   * - partition 3, bit 0 of the ``DRAIN`` code inverted in the logic of
+       ``op_read``
+     - ``lmr_mbist.sv:116``
+     - Equivalent with fault-free macros. The decode then clears
+       ``op_read`` in ``MARCH``, so the march issues no read. A fault-free
+       macro returns exactly what the march wrote, so the compare never
+       fails and the pass bits are unchanged. Killed outside sign-off by
+       both stuck-bit runs of ``make bench-extra``, with the mutant applied
+       by hand to every ``lmr_mbist`` in a copy of the RTL.
+   * - partition 91, ``add_write`` of bank 2 never reset
+     - ``lmr_bank_pipe.sv:122``
+     - Equivalent. ``add_write`` takes ``access_write`` at every edge, and
+       that register is held at zero by its own reset. The partition's core
+       reset comes from ``lmr_reset_sync``, which holds it low for at least
+       two ``clk`` edges, so ``add_write`` is zero whenever a reset ends.
+       During the reset it reaches only the next state of registers that
+       are held in reset.
+   * - partition 105, ``status_primed && status_request_seen`` inverted in
+       the logic of ``status_copy``
+     - ``lmr_ring_station.sv:192``
+     - Killed by ``resets``: the first read after a long ring reset returns
+       the partition's count from before the reset.
+   * - partition 107, ``flight[2]`` stuck at 1 in the logic of ``drn_last``
+     - ``lmr_part_drain.sv:146``
+     - Not observable at ``lmr_top``, which leaves every partition's
+       ``drn_last`` unconnected and counts the beats itself. At the
+       partition's own pin ``drn_last`` would also rise without
+       ``drn_valid`` while the last beat waits for its credit, but the
+       bench sees only the ports of ``lmr_top``.
+   * - partition 111, the match of ``MARCH`` stuck at 0 in the logic of
+       ``op_read``
+     - ``lmr_mbist.sv:97``
+     - As partition 3: the march issues no read. Equivalent with fault-free
+       macros, killed by both stuck-bit runs on a copy of the RTL.
+   * - top 6, bit 1 of 0xFFFF inverted in the saturation compare of
+       ``outside_count``
+     - ``lmr_top_ctrl.sv:210``
+     - Killed by ``drop_count``: the counter stops at 0xFFFD.
+   * - top 105, ``active`` stuck at 1 in the row step of ``row_l``, in
+       ``u_part3``
+     - ``lmr_voxel_gen.sv:122``
+     - Equivalent. ``row_l`` then also steps while the row stage is idle,
+       and is reloaded from the descriptor buffer when each event starts.
+       In idle cycles the lane stage registers ``bank_valid`` low, so those
+       slots write nothing. Their increments reach only the bank pipeline's
+       sum register and the macro's ``B_DIN`` while its write is off, and
+       the forwarding muxes take a sum only when its write flag is set.
+       Sign-off proved the same change to ``row_dj`` (top mutant 98)
+       equivalent.

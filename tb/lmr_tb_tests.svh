@@ -220,6 +220,8 @@
     int prefix_end;
     int taken_before;
     int since;
+    int count_before;
+    int count_after;
     logic [31:0] data;
     load_case("resets");
     power_up();
@@ -309,6 +311,32 @@
     if (prefix_end != accepted_count)
       fail($sformatf("drain holds events up to %0d of %0d accepted", prefix_end, accepted_count));
     check_counters(since, "after the resets");
+
+    // Events complete during a long ring reset, so the first read after it may give zero or the new count,
+    // never the count from before the reset.
+    count_before = board.kept_between(since, accepted_count);
+    fork
+      ring_reset(3000.0 * clk_period);
+    join_none
+    repeat (100)
+      @(posedge clk);
+    source_end = source_next + 16;
+    wait_accepted(accepted_count + 16, 2000);
+    source_stop();
+    wait (ring_rst_n);
+    ring.wait_ring_ready();
+    reg_read(1, REG_EVENT_COUNT, data);
+    count_after = board.kept_between(since, accepted_count);
+    $display("partition 0 EVENT_COUNT %0d before a long ring reset, %0d after it, first read %0d", count_before,
+             count_after, data);
+    if (count_after == count_before)
+      fail("no kept event completed during the long ring reset");
+    if (data != 0 && data != count_after)
+      fail($sformatf("first read after a long ring reset: partition 0 EVENT_COUNT %0d, expected 0 or %0d",
+                     data, count_after));
+    repeat (24)
+      @(posedge ring_clk);
+    check_counters(since, "after a long ring reset");
   endtask
 
   // A ring write with a reset in each clk cycle of its transfer into the core. kind 0 core, 1 ring, 2 both.
@@ -785,6 +813,45 @@
     end
   endtask
 
+  // DROP COUNTERS
+
+  // One outside event of the table case, offered again and again, takes DROP_COUNT.OUTSIDE to 0xFFFF and holds
+  // it there. The descriptor unit takes one event per 16 cycles, so this run is about a million cycles.
+  task automatic test_drop_count();
+    int outside_event;
+    int total;
+    logic [31:0] drops;
+    load_case("table");
+    outside_event = -1;
+    for (int r = record_count / 2 - 1; r >= 0; r--)
+      if (codes[r] == DROP_OUTSIDE)
+        outside_event = r;
+    if (outside_event < 0) begin
+      fail("the table case has no outside event");
+      return;
+    end
+    events[0] = events[outside_event];
+    codes[0] = DROP_OUTSIDE;
+    board.codes[0] = DROP_OUTSIDE;
+    record_count = 1;
+    total = 65535 + 5;
+    power_up();
+    configure(0);
+    load_table();
+    reg_write(0, REG_COMMAND, COMMAND_TABLE_VALID);
+    source_repeat(1);
+    source_end = total;
+    wait_accepted(total, 20 * total);
+    source_stop();
+    wait_fifo_empty(20000);
+    reg_read(0, REG_DROP_COUNT, drops);
+    $display("%0d outside events taken: DROP_COUNT.OUTSIDE %0d, ZERO_LENGTH %0d", accepted_count, drops[31:16],
+             drops[15:0]);
+    if (drops != 32'hFFFF_0000)
+      fail($sformatf("DROP_COUNT %08x after %0d outside events, expected ffff0000", drops, accepted_count));
+    check_counters(0, "drop counters");
+  endtask
+
   // BIST against a drain, PART_RESET against BIST, and a drain against a partition's own BIST
 
   // Events completed by partition 0, discarded at BIST entry and dropped by the top since the last core reset.
@@ -963,6 +1030,7 @@
       "table": test_table();
       "overlap": test_overlap();
       "bist_order": test_bist_order();
+      "drop_count": test_drop_count();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
