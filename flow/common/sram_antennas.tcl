@@ -3,7 +3,9 @@
 # leaves out up to 82.8 of the 200 ratio in the two-port macros and 122.0 in
 # the single-port one. Every SRAM input pin on a net therefore gets its own
 # diode, placed one row outside the pin edge under the pin, so that the
-# net's diffusion joins it on Metal1 whatever the router does above.
+# net's diffusion joins it on Metal1 whatever the router does above. Clock
+# pins get one too, since sram_clock.tcl hangs them from tree nets up to
+# 1.1 mm away.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -1,5 +1,4 @@
 source flow/common/routing_layers.tcl
-source flow/common/sram_antennas.tcl
 
 # Clock nets stay on Metal4 and Metal5, whose resistance is a quarter of
 # Metal2's, which keeps the tree within its 1.8 ns share of the insertion.

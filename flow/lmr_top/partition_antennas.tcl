@@ -55,6 +55,31 @@ foreach part [$block getInsts] {
 }
 puts "partition antennas: $inputs diodes at partition inputs, $loads at gates driven by partitions"
 
+# INPUT PORTS
+# A chip router sees only the top's abstract, so the metal inside the top
+# between an input pin and its first gate, up to 1.8 mm on a scan input,
+# would go uncounted at the chip. Every input port therefore gets a diode at
+# its pin, and the top's LEF gives the chip its diffusion area.
+set core [$block getCoreArea]
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMax] <= [$box xMin]} {
+    utl::error FLW 922 "Input port [$bterm getName] has no pin."
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  ::edge_diode $block $diode $net $x $y
+  incr ports
+}
+puts "port antennas: $ports diodes at input ports"
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,4 @@
 source flow/common/routing_layers.tcl
-source flow/common/sram_antennas.tcl
 
 # Clock nets stay on Metal4 and Metal5, as in the partition.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
