@@ -2,19 +2,19 @@ name,figure,value
 lmr_part,bench_bist_cycles,10528
 lmr_part,bench_cycles_per_event,16
 lmr_part,bench_part_bist_cycles,10882
-lmr_part,cell_area_um2,339128
+lmr_part,cell_area_um2,346180
 lmr_part,core_area_um2,2.68609e+06
 lmr_part,die_area_um2,2.76297e+06
 lmr_part,excepted_endpoints,4982
 lmr_part,exceptions,18
-lmr_part,hold_slack_ns,0.055228
+lmr_part,hold_slack_ns,0.046441
 lmr_part,max_delays_ns,10
 lmr_part,period_ns,10
-lmr_part,power_mw,18.6779
-lmr_part,setup_slack_ns,0.64608
+lmr_part,power_mw,18.6634
+lmr_part,setup_slack_ns,0.706519
 lmr_part,synth_cells,16044
 lmr_part,timed_endpoints,23358
-lmr_part,wire_length_um,1.03355e+06
+lmr_part,wire_length_um,1.03841e+06
 lmr_top,bench_bist_cycles,10528
 lmr_top,bench_cycles_per_event,16
 lmr_top,bench_part_bist_cycles,10882
