@@ -11,6 +11,7 @@ include tests/fourstate/fourstate.mk
 include tests/levels/levels.mk
 include tests/scan/scan.mk
 include tests/flat/flat.mk
+include tests/ring/ring.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks and the partition's flow run side by side; the
@@ -21,7 +22,7 @@ ci:
 
 ci-function: model-selftest
 	$(MAKE) --no-print-directory lock-design-bench CI_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_CORES=8
-	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench test-handoff
+	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench test-handoff ring-sequences ring-replay test-ring-replay
 
 # The flow's own makefile writes some results as side effects of others, so
 # it runs one job at a time whatever the outer level does.
@@ -69,7 +70,7 @@ SIGNOFF_PART_CORES ?= 6
 SIGNOFF_RUN_OUT = build/signoff
 SIGNOFF_RUN_FLAGS ?= --release
 SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-part scan-shift-top fourstate \
-  check-levels sram-slack check-floorplan bench bench-extra
+  check-levels sram-slack check-floorplan bench bench-extra ring-replay ring-replay-netlist
 .PHONY: signoff signoff-layout signoff-part signoff-top
 signoff:
 	$(MAKE) -j1 --no-print-directory lmr_part-views FLOW_CORES=$(RELEASE_CORES)
