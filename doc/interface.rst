@@ -113,6 +113,37 @@ time. ``drn_valid`` and ``evt_ready`` are low while ``rst_n`` is low.
 and for up to four cycles after it, and from the arrival of a BIST command
 in the core until the BIST run ends.
 
+Scan entry and return to function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` high the reset ports reach the flops directly, past the
+reset synchronizers, and every partition's ``rst_n`` follows ``rst_n``.
+``scan_mode`` therefore changes only while both resets are low, so that no
+reset changes its source while it is released. The tester enters scan shift
+in this order:
+
+1. Both resets low, in ``func``.
+2. The shift clocks (``clk`` and ``ring_clk`` at 40 ns, in phase), and
+   ``scan_mode`` high.
+3. Both resets high (a flop held in reset does not shift).
+4. ``scan_en`` high for the shift.
+
+It returns to function in this order:
+
+1. ``scan_en`` low, then both resets low while ``scan_mode`` is still high.
+   Every flop with a reset clears at once.
+2. ``scan_mode`` low.
+3. The function clocks, with both resets held low for at least their
+   minimum lengths (LMR preview engine specification, Reset lengths) while
+   the clocks run, then both resets high.
+
+The core is then usable after the partitions' clear pass, as after any core
+reset. Nothing gates the SRAM enables in shift, so shifted data may write
+any macro, and no SRAM keeps its contents across scan, the crystal table's
+included. After the return the FIFO and the image are empty, every
+register is at its reset value and the table is invalid, so the host loads
+the table again before it sets ``COMMAND.TABLE_VALID``.
+
 Partition ports
 ---------------
 
@@ -238,13 +269,23 @@ by five, so the host can tell that it went round.
 
 At least two idle bytes follow each frame. A station takes frames from the
 third ``ring_clk`` edge after ``ring_rst_n`` rises, and the host sends idle
-bytes while ``ring_rst_n`` is low and for two cycles after.
+bytes while ``ring_rst_n`` is low and for two cycles after. ``ring_out`` is
+0x00 from the first ``ring_clk`` edge after ``ring_rst_n`` falls until the
+reset ends, because its register clears asynchronously, and after the reset
+idle bytes return as 0x00.
 
 A write reaches a core register within 8 ``ring_clk`` cycles of byte 5.
 Readable core registers are copied into the ring domain continuously, so a
 read returns a value at most 16 ``ring_clk`` cycles old. A read sent 24
 cycles or more after the end of a write to the same station returns the
-written value. Addresses not listed read as zero and ignore writes.
+written value. A command shows in ``STATUS`` (``DRAIN_BUSY``,
+``BIST_BUSY`` or ``TABLE_VALID`` set) from the ``clk`` cycle after it
+reaches the core, so a ``STATUS`` read sent 24 cycles or more after the
+command shows it. A host that sends its first ``STATUS`` read 32 cycles
+after the end of a command, as the ring sequences do, keeps 8 cycles of
+margin. Addresses not listed read as zero and ignore writes, and bits that
+a register's row does not list read as zero, in ``STATUS`` as in every
+other register.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
