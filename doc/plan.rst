@@ -527,9 +527,17 @@ Clock trees
 ~~~~~~~~~~~
 
 Each partition's tree is built by the tree builder from its clock pins,
-with a buffer every 200 um and clusters of at most 8; after it each bank's
-clock pins move to the tree net that puts them 0.03 to 0.12 ns ahead of
-the mean register arrival and no later than the bank's own pipeline.
+with a buffer every 200 um and clusters of at most 8. After it each bank's
+clock pins are brought to 0.1 ns ahead of the mean arrival at the bank's own
+pipeline registers, the middle of their window, within 0.02 ns
+(``flow/lmr_part/sram_clock.tcl``). The pins may hang from any net up to
+three levels up their branch, directly or behind a buffer of their own at
+the pins or at that net's driver, and the script keeps whichever lands
+nearest. Its arrivals use the platform's correlated clock wire, not the
+Metal4 wire that the tree is built with: on the routed partition of run
+``make_signoff_f64b942`` the former came within 0.037 ns of each bank's
+extracted offset and the latter only within 0.089 ns, which had left one
+bank 2 ps late. The top runs the same step for its three SRAMs.
 
 The top's strip is 8.2 mm long, too long for one H-tree. Each clock gets a
 trunk of its own 300 um up the strip: a binary tree of ``sg13g2_buf_16``

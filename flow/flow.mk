@@ -157,3 +157,13 @@ lmr_part-picture lmr_top-picture: %-picture:
 	PICTURE_LEFS="$(PICTURE_LEFS) $(wildcard $(PART_RESULTS)/lmr_part.lef)" PICTURE_DEF=$(FLOW_WORK)/pictures/$*.def \
 	  PICTURE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  PICTURE_LAYERS="$(PICTURE_LAYERS)" PICTURE_PNG=$(FLOW_WORK)/pictures/$*.png klayout -zz -r flow/common/layout_picture.py
+
+# The assembled top from its final GDS, with the partitions' contents and the
+# macros' own metal, for the README.
+.PHONY: lmr_top-picture-gds
+lmr_top-picture-gds:
+	mkdir -p $(FLOW_WORK)/pictures
+	PICTURE_LEFS="" PICTURE_DEF=$(TOP_FINAL_RESULTS)/6_final.gds \
+	  PICTURE_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  PICTURE_LAYERS="Metal2.drawing Metal3.drawing Metal4.drawing TopMetal1.drawing" PICTURE_WIDTH=1200 \
+	  PICTURE_PNG=$(FLOW_WORK)/pictures/lmr_top_gds.png klayout -zz -r flow/common/layout_picture.py
