@@ -18,16 +18,16 @@ lmr_part,wire_length_um,1.03841e+06
 lmr_top,bench_bist_cycles,10528
 lmr_top,bench_cycles_per_event,16
 lmr_top,bench_part_bist_cycles,10882
-lmr_top,cell_area_um2,926409
+lmr_top,cell_area_um2,938448
 lmr_top,core_area_um2,1.41124e+07
 lmr_top,die_area_um2,1.43393e+07
-lmr_top,excepted_endpoints,15128
+lmr_top,excepted_endpoints,15122
 lmr_top,exceptions,16
-lmr_top,hold_slack_ns,0.072509
+lmr_top,hold_slack_ns,0.054728
 lmr_top,max_delays_ns,10
 lmr_top,period_ns,10
-lmr_top,power_mw,108.486
-lmr_top,setup_slack_ns,0.073411
+lmr_top,power_mw,109.712
+lmr_top,setup_slack_ns,0.031203
 lmr_top,synth_cells,36836
-lmr_top,timed_endpoints,67663
-lmr_top,wire_length_um,4.5205e+06
+lmr_top,timed_endpoints,67702
+lmr_top,wire_length_um,4.57049e+06
