@@ -8,18 +8,17 @@ abstract and budgets, so that another top can reuse it. What the engine does
 is in the LMR preview engine specification, and what is seen at its ports
 and ring registers is in the LMR interface specification.
 
-Both levels have signed off (runs ``lmr_part_s4`` and
-``lmr_top_close_eco2c``) and signed off again in the release run of
-``make signoff`` from a clean checkout (run ``make_signoff_f64b942``). Unless
-another run is named, every figure below was read from that run's routed
-databases, views and reports. The layout is now being rebuilt with two
-floorplan changes (LMR preview engine specification, Floorplan): a 2.5 um
-y halo at the top's macros, which also removes the strip's last row under
-the partitions, and an antenna diode beside every SRAM input pin at both
-levels. The outline, the pins and the power straps stay as they are. Clock
-arrivals, IR drop, Liberty values and the antenna diodes at the ports
-depend on placement and routing, so they will change, and the rebuild's own
-run will give them. The rebuild has not been signed off yet.
+Both levels have signed off in the release run of ``make signoff`` from a
+clean checkout (run ``make_signoff_f64b942``), and again after a rebuild at
+commit 2de9f84 with a 2.5 um y halo at the top's macros, an antenna diode
+beside every SRAM input pin and every top input port, and the SRAM clocks
+tuned into their window (run ``rebuild_2de9f84``). The outline, the pins
+and the power straps are the same in both. Unless another run is named,
+every figure below was read from ``make_signoff_f64b942``'s routed
+databases, views and reports. The rebuild moved these: flat ``clk``
+insertion 2.54 to 3.36 ns and skew 0.521 ns at the slow corner, top setup
++0.031 ns and hold +0.055 ns, and the top's static IR drop 0.120% on VDD
+and 0.136% on VSS (README, run record ``rebuild_2de9f84``).
 
 Outline and pins
 ----------------

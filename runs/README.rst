@@ -176,3 +176,12 @@ with ideal clocks. Area is the core.
      - 0
      - SIGNOFF PASS; strict antenna check 8 markers on one buffer (200.1)
      - 2007.36 x 1338.12 um, 52%
+   * - rebuild_2de9f84
+     - both levels, working build at 2de9f84 (variant base, base_eco2, 8 threads)
+     - partition release sign-off; top whole sign-off with ``--record``; every project check
+     - +0.031 (sign-off, slow); partition +0.707; flat +0.031
+     - 0.00
+     - +0.055 (fast); partition +0.046; flat +0.048
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS at both levels
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
