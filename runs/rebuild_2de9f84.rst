@@ -234,6 +234,11 @@ PASS on 28 chains; ``make check-levels`` LEVEL CHECKS PASS (IR summed
 ``make sram-slack`` (partition, 1.281 ns), ``make bench``, ``make
 bench-extra`` and ``make ring-replay-netlist`` passed.
 
-Not run: ``make signoff`` from a clean checkout on this commit, the top's
-release run (the ``--record`` run above checks the same items but does not
-hold the figures to a record), and ``make handoff`` on these results.
+``make handoff-views`` on these results and sign-off runs (at a11290b)
+wrote all 25 files and its manifest: ``GDS CHECK PASSED: lmr_top places 4
+lmr_part, whose cell holds 163282 shapes``, ``HANDOFF CHECK PASSED: 25
+files``; the top's LEF gives gate and diffusion areas on 211 pins.
+
+Not run: ``make signoff`` from a clean checkout on this commit, and the
+top's release run (the ``--record`` run above checks the same items but
+does not hold the figures to a record).
