@@ -538,7 +538,8 @@ net at both levels, clock pins included, 1,264 in each partition and 780 at
 the top, each adding about 1.1 fF (LMR preview engine specification,
 Floorplan). They go in after the repair at global routing, because that
 repair counts a diode as a load and would split the net for fanout. The
-rebuild's sign-off will judge them.
+rebuild's sign-off passed them at both levels: antenna, DRC and LVS (run
+``rebuild_2de9f84``).
 
 The top's own pins face the same question from the chip's routing. In the
 signed-off layout, besides the router's diodes, each top port reaches
