@@ -185,3 +185,21 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS at both levels
      - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - make_signoff_fe68ec4
+     - both levels, ``make signoff`` in a clean clone at fe68ec4 (variant base, base_eco2, 8 threads)
+     - release sign-off of both levels, every project check; ``make handoff`` after it failed
+     - +0.031 (sign-off, slow); partition +0.707; flat +0.031
+     - 0.00
+     - +0.055 (fast); partition +0.046; flat +0.048
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS at both levels
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - ker_anchor
+     - lmr_top, variant ker (experiment, 4 to 6 threads)
+     - sign-off timing checks only
+     - +0.059 (sign-off, slow)
+     - 0.00
+     - +0.060 (fast)
+     - 0
+     - not judged
+     - as base

@@ -80,10 +80,17 @@ as `make signoff` runs them:
   netlists all passed.
 - `signoff/pending` is empty.
 
-Open: `make signoff` has not yet run end to end from a clean checkout on
-this commit, and release 1.0 (`make signoff` and `make handoff` on one
-commit, with its release note) waits for that run. The release run at
-commit f64b942 (`make_signoff_f64b942`) was on the earlier floorplan.
+`make signoff` ran end to end from a clean checkout at commit fe68ec4
+(run `make_signoff_fe68ec4`, 4 h 14 min): SIGNOFF PASS at both levels in
+release runs and every project check passed, with the same figures as
+`rebuild_2de9f84` (the routed databases are the same bytes).
+
+Open: `make handoff` on that clone re-entered the flow, rewrote the GDS and
+the ECO rounds, and its manifest check refused the views (sign-off had
+judged another GDS). Release 1.0 waits for that target to be fixed; it is
+not tagged. An experiment holding `u_ctrl.ker_*` beside the multiplier
+(`KER_ANCHOR=1`, run `ker_anchor`, off by default) moved sign-off setup to
++0.059 ns in one build.
 
 Known weaknesses:
 
