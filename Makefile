@@ -110,7 +110,17 @@ HANDOFF_CORNERS = slow typ fast
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func bist shift
 .PHONY: handoff handoff-views handoff-top-views test-handoff
-handoff: signoff-layout
+# make handoff reads what make signoff left and never enters the physical
+# flow: the flow's finish steps go by file dates, so calling them again on a
+# signed-off checkout wrote the GDS again, and the manifest then rightly
+# refused a GDS that sign-off had not judged. Without the sign-off runs and
+# the final databases it stops and says what is missing.
+HANDOFF_NEEDS = $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds \
+  $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/lmr_part.lef \
+  $(SIGNOFF_RUN_OUT)/lmr_part/layout/final.v $(SIGNOFF_RUN_OUT)/lmr_top/layout/final.v
+handoff:
+	@missing=; for file in $(HANDOFF_NEEDS); do test -s $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "make handoff: run make signoff first; missing:$$missing"; exit 1; fi
 	$(MAKE) --no-print-directory handoff-views
 
 # The top's views are written as the partition's are, one corner a session,

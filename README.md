@@ -154,5 +154,5 @@ OpenSTA, OpenROAD, KLayout and Python 3.
 | `make check-levels` | IR drop of both levels summed per rail, and the balance of all 28 chains |
 | `make ring-sequences`, `make ring-replay`, `make ring-replay-netlist` | the test-mode ring sequences regenerated and compared with `doc/ring_sequences.txt`, and replayed on the RTL and on the routed netlists (`make test-ring-replay`: its failing cases) |
 | `make signoff` | both levels from a clean checkout to GDS, the partition's views, release runs of the sign-off command on each level (the partition's beside the top's layout) and every check above |
-| `make handoff` | after `make signoff`: GDS, LEF and Liberty of both levels at three corners, netlists, sign-off's SPEF per corner, SDC per mode and a manifest (`make handoff-views` alone on existing results, `make test-handoff` its failing cases) |
+| `make handoff` | after `make signoff`, from its results without entering the flow again (it stops and names what is missing otherwise): GDS, LEF and Liberty of both levels at three corners, netlists, sign-off's SPEF per corner, SDC per mode and a manifest (`make handoff-views` alone on existing results, `make test-handoff` its failing cases) |
 | `make lmr_top-picture-gds` | the picture above, from the top's final GDS |
