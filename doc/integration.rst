@@ -8,17 +8,12 @@ abstract and budgets, so that another top can reuse it. What the engine does
 is in the LMR preview engine specification, and what is seen at its ports
 and ring registers is in the LMR interface specification.
 
-Both levels have signed off in the release run of ``make signoff`` from a
-clean checkout (run ``make_signoff_f64b942``), and again after a rebuild at
-commit 2de9f84 with a 2.5 um y halo at the top's macros, an antenna diode
-beside every SRAM input pin and every top input port, and the SRAM clocks
-tuned into their window (run ``rebuild_2de9f84``). The outline, the pins
-and the power straps are the same in both. Unless another run is named,
-every figure below was read from ``make_signoff_f64b942``'s routed
-databases, views and reports. The rebuild moved these: flat ``clk``
-insertion 2.54 to 3.36 ns and skew 0.521 ns at the slow corner, top setup
-+0.031 ns and hold +0.055 ns, and the top's static IR drop 0.120% on VDD
-and 0.136% on VSS (README, run record ``rebuild_2de9f84``).
+Unless another source is named, every figure below was read from run
+``make_signoff_fe68ec4``, a ``make signoff`` from a clean checkout at commit
+fe68ec4 that gave SIGNOFF PASS at both levels in release runs and passed
+every project check. Its routed databases, views and reports are those of
+the layout that is released. Figures that come from the constraints or the
+specifications name those instead.
 
 Outline and pins
 ----------------
@@ -31,17 +26,18 @@ below them holds the top's logic and, against its south edge, the two event
 FIFO macros and the crystal table.
 
 Every signal pin sits on the die edge. Pin shapes are 0.20 x 0.72 um on
-Metal2 (south edge) and 0.72 x 0.20 um on Metal3 (west and east edges).
+Metal2 (south edge) and 0.72 x 0.20 um on Metal3 (west and east edges). The
+spans are those of the pin centres in the top's final database.
 
 =====================  ================================================  =====  =========  =====  ======================
 Group                  Ports                                             Side   Layer      Count  Span (um)
 =====================  ================================================  =====  =========  =====  ======================
-event                  ``evt_valid``, ``evt_ready``,                     west   Metal3     66     y 215.46 to 270.06
+event                  ``evt_valid``, ``evt_ready``,                     west   Metal3     66     y 214.62 to 269.22
                        ``evt_data[63:0]``
-drain                  ``drn_valid``, ``drn_ready``, ``drn_last``,       east   Metal3     67     y 83.58 to 299.46
+drain                  ``drn_valid``, ``drn_ready``, ``drn_last``,       east   Metal3     67     y 53.34 to 347.34
                        ``drn_data[63:0]``
 core clock and reset   ``clk``, ``rst_n``                                south  Metal2     2      x 4082.40 to 4083.36
-ring                   ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``,   south  Metal2     18     x 962.40 to 7355.04
+ring                   ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``,   south  Metal2     18     x 962.40 to 7354.08
                        ``ring_out[7:0]``
 scan                   ``scan_en``, ``scan_mode``, ``scan_in[27:0]``,    south  Metal2     58     x 2.40 to 7039.20
                        ``scan_out[27:0]``
@@ -57,7 +53,7 @@ hand-off is the reference for exact positions.
 The chip keeps clear of the whole outline on every layer:
 
 * The top routes signals on Metal2 to TopMetal1 and its clock nets on
-  Metal4 and Metal5. Sign-off found no net above TopMetal1 and 2,332 um of
+  Metal4 and Metal5. Sign-off found no net above TopMetal1 and 590.6 um of
   signal wire on TopMetal1.
 * TopMetal1 power straps run up the strip and the channels, and Metal5
   straps cover the SRAMs.
@@ -93,26 +89,26 @@ outline. A chip grid of horizontal TopMetal2 straps at the same pitch and
 offset can run straight into them.
 
 The 3% static IR limit is split evenly between the levels (Timing and power
-budgets, Static IR drop). Measured drops:
+budgets, Static IR drop). Measured drops, all from run
+``make_signoff_fe68ec4``:
 
-=========================  =======  =======  =======  ================================================
+=========================  =======  =======  =======  =====================
 Level                      Limit    VDD      VSS      Source
-=========================  =======  =======  =======  ================================================
-partition                  1.5%     0.059%   0.060%   sign-off ``lmr_part``, run ``make_signoff_f64b942``
-top                        1.5%     0.083%   0.106%   sign-off ``lmr_top``, run ``make_signoff_f64b942``
-sum                        3.0%     0.141%   0.166%   ``make check-levels``, run ``make_signoff_f64b942``
-=========================  =======  =======  =======  ================================================
+=========================  =======  =======  =======  =====================
+partition                  1.5%     0.059%   0.061%   sign-off ``lmr_part``
+top                        1.5%     0.120%   0.136%   sign-off ``lmr_top``
+sum                        3.0%     0.179%   0.197%   ``make check-levels``
+=========================  =======  =======  =======  =====================
 
-The analysis is static, at the 108.5 mW that the top draws on the
+The analysis is static, at the 109.7 mW that the top draws on the
 testbench's workload run at the typical corner, with each partition counted
-at its own 18.68 mW and glitch power left out (sign-off ``power``, run
-``make_signoff_f64b942``). It holds every TopMetal2 strap at the ideal
-supply along its whole length. The drop along the straps and in the chip's
-grid and package is therefore not in these figures. It falls to the chip's
-own budget, outside the block's 3%. The top's worst drop lies near the
-strip's west end (``clock_balance_159`` at (365, 239) um). In the rebuild
-the strip's top rail becomes ``VSS``, fed by every TopMetal1 strap, so the
-top's drop will be measured again.
+at its own 18.66 mW and glitch power left out (sign-off ``power``). It holds
+every TopMetal2 strap at the ideal supply along its whole length. The drop
+along the straps and in the chip's grid and package is therefore not in
+these figures. It falls to the chip's own budget, outside the block's 3%.
+The top's worst drops lie at clock buffers in the strip, on ``VSS`` near
+its west end (``clock_balance_126`` at (353, 239) um) and on ``VDD`` at
+``clock_fanout_35`` at (2542, 196) um.
 
 Clock insertion
 ---------------
@@ -129,23 +125,30 @@ are taken with the constraints' ``sg13g2_buf_4`` driving each clock port and
 ==============================================  ===============  ===============  ===============  ====================
 Figure (ns)                                     slow             typical          fast             Source
 ==============================================  ===============  ===============  ===============  ====================
-``clk``, mean at the top's registers            2.791            1.817            1.259            sign-off ``lmr_top``
-``clk``, top's port registers about that mean   0.219            0.146            0.096            sign-off ``lmr_top``
-``clk``, insertion over all 16,466 sinks        2.429 to 3.227   1.578 to 2.113   1.097 to 1.478   flat timing
-``clk``, flat skew                              0.517            0.352            0.253            flat timing
-``ring_clk``, mean at the top's registers       3.521            2.314            1.623            sign-off ``lmr_top``
-``ring_clk``, port registers about that mean    0.057            0.030            0.017            sign-off ``lmr_top``
-``ring_clk``, insertion over all 685 sinks      3.290 to 3.733   2.168 to 2.499   1.523 to 1.762   flat timing
-``ring_clk``, flat skew                         0.092            0.098            0.075            flat timing
+``clk``, mean at the top's registers            2.848            1.849            1.280            sign-off ``lmr_top``
+``clk``, top's port registers about that mean   0.172            0.120            0.098            sign-off ``lmr_top``
+``clk``, insertion over all 16,466 sinks        2.543 to 3.358   1.650 to 2.199   1.144 to 1.545   flat timing
+``clk``, flat skew                              0.521            0.357            0.267            flat timing
+``ring_clk``, mean at the top's registers       3.630            2.392            1.687            sign-off ``lmr_top``
+``ring_clk``, port registers about that mean    0.198            0.132            0.090            sign-off ``lmr_top``
+``ring_clk``, insertion over all 685 sinks      3.255 to 3.858   2.146 to 2.544   1.516 to 1.795   flat timing
+``ring_clk``, flat skew                         0.248            0.164            0.114            flat timing
 ==============================================  ===============  ===============  ===============  ====================
 
-All rows are from run ``make_signoff_f64b942`` (flat timing by ``make
-flat-timing`` on ``base_eco2``, the same figures as run
-``lmr_top_close_eco2c``). The limits are 5.1 ns of insertion and 0.7 ns of
-skew. In the flat run the partitions' registers sit at a mean of 2.950 ns
-on ``clk`` at the slow corner, 0.159 ns after the top's, within the 0.2 ns
-offset that the budgets allow. The rebuild moves cells in the strip, so
-these figures will come again from its own sign-off and flat timing runs.
+All rows are from run ``make_signoff_fe68ec4``, from the top's release
+sign-off and from ``make flat-timing`` on ``base_eco2``, and are the same
+in every mode. Insertion runs from the earliest early arrival to the latest
+late one. The limits are 5.1 ns of insertion and 0.7 ns of skew.
+
+In the flat run the partitions' registers sit at a mean of 3.040 ns on
+``clk`` at the slow corner, 0.192 ns after the top's, within the 0.2 ns
+offset that the budgets allow between the levels. The partitions differ.
+``u_part0`` and ``u_part1`` sit at 3.151 and 3.143 ns, about 0.30 ns after
+the top's mean, and ``u_part2`` and ``u_part3`` at 2.940 and 2.926 ns. We
+read these means from the clock arrivals that flat timing lists for every
+register (``latency.txt``, the midpoint of early and late), and no check
+holds them. Flat timing times every crossing with the real arrivals and
+passed.
 
 Port budgets
 ------------
@@ -235,13 +238,13 @@ Pin            Dir    Use
 =============  =====  ===================================================================
 
 Every flop is a scan flop. The top holds 7,227 flops in 12 chains and each
-partition 2,451 in 4, and the 28 chains hold 602 to 613 flops (``make
-check-levels``, run ``make_signoff_f64b942``). The tester drives ``clk`` and
+partition 2,452 in 4, and the 28 chains hold 602 to 613 flops (``make
+check-levels``, run ``make_signoff_fe68ec4``). The tester drives ``clk`` and
 ``ring_clk`` in phase at 40 ns in shift. The last chain of each level opens
 with that level's ``ring_clk`` flops and passes to its ``clk`` flops through
 one lockup latch, so every chain ends on a ``clk`` flop. The shift
 simulation of the routed netlists passed through all 28 chains (``make
-scan-shift-top``, run ``make_signoff_f64b942``). We hand over no test
+scan-shift-top``, run ``make_signoff_fe68ec4``). We hand over no test
 patterns beyond it.
 
 Memory BIST needs no pins of its own. It runs in mode ``bist``, whose
@@ -250,7 +253,7 @@ and ``clk`` at 100 MHz. One broadcast write of ``COMMAND.BIST`` on the ring
 starts March C- on all 19 macros, and each station reports ``BIST_DONE``
 and one pass bit per macro in its ``STATUS`` (LMR interface specification,
 Ring). The whole run takes 10,528 ``clk`` cycles against a limit of 50,000
-(testbench run ``bist``, sign-off ``bench``, run ``make_signoff_f64b942``).
+(testbench run ``bist``, sign-off ``bench``, run ``make_signoff_fe68ec4``).
 ``evt_ready`` is low from the command's arrival in the core until the run
 ends. Afterwards the FIFO and the image are empty and the crystal table is
 invalid until it is loaded again.
@@ -392,7 +395,7 @@ holds the failing cases: a wrong expected byte, a BIST loop cut to five
 passes and a table sequence without ``TABLE_VALID`` must each fail.
 
 The replays ended in RING REPLAY PASS on the RTL and on the routed
-netlists of run ``make_signoff_f64b942``, with these lengths:
+netlists of run ``make_signoff_fe68ec4``, with these lengths:
 
 =========  ===============  =====  ======================================================  ================
 Sequence   ring_clk cycles  Polls  Other figures                                           Bound in file
@@ -400,7 +403,7 @@ Sequence   ring_clk cycles  Polls  Other figures                                
 ``bist``   3,128            59     12,524 ``clk`` cycles, 10,708 of them from the BIST     11,532
                                    command to the last pass bits, against the
                                    specification's 50,000
-``scan``   1,594                   640 shift cycles, ``scan_out`` changing in 448 of       1,594
+``scan``   1,594                   640 shift cycles, ``scan_out`` changing in 442 of       1,594
                                    them on the netlists (the RTL has no chains)
 ``table``  668                     16 entries                                              668
 ``drain``  2,570            169    8,192 beats                                             5,342
@@ -418,12 +421,14 @@ Reusing ``lmr_part``
 --------------------
 
 The partition's abstract is ``lmr_part.lef``, a ``CLASS BLOCK`` of
-2030.40 x 1360.80 um:
+2030.40 x 1360.80 um (run ``make_signoff_fe68ec4``, as every figure of this
+section):
 
 * Every signal pin on the south edge in Metal4, from x = 707.04 to
   1323.36 um, inside the centre column between the west and east banks.
 * 27 ``VDD`` and 27 ``VSS`` TopMetal1 straps as supply pins, vertical,
-  2.2 um wide, pitch 75.6 um, from y = 11.12 to 1349.68 um.
+  2.2 um wide, pitch 75.6 um, from y = 11.12 to 1349.68 um (``VDD``) and
+  10.71 to 1350.09 um (``VSS``).
 * Obstructions on Metal1 to TopMetal1 over x = 11.52 to 2018.88 um and
   y = 0 to 1350.09 um, so TopMetal2 stays free for the parent's straps.
 * No antenna data, so the parent puts a diode under each partition input
@@ -441,18 +446,17 @@ outputs their clock-to-output arcs, with the partition's tree inside them.
 =========  ======================  ============  ===================  ===================
 Corner     File                    Condition     ``clk`` tree (ns)    ``ring_clk`` (ns)
 =========  ======================  ============  ===================  ===================
-slow       ``lmr_part_slow.lib``   1.08 V 125 C  0.917 to 1.246       0.406 to 0.449
-typical    ``lmr_part_typ.lib``    1.20 V 25 C   0.616 to 0.834       0.277 to 0.308
-fast       ``lmr_part_fast.lib``   1.32 V -40 C  0.455 to 0.608       0.206 to 0.230
+slow       ``lmr_part_slow.lib``   1.08 V 125 C  0.944 to 1.242       0.396 to 0.438
+typical    ``lmr_part_typ.lib``    1.20 V 25 C   0.627 to 0.831       0.270 to 0.300
+fast       ``lmr_part_fast.lib``   1.32 V -40 C  0.453 to 0.606       0.199 to 0.222
 =========  ======================  ============  ===================  ===================
 
 The tree columns are the views' shortest and longest clock tree paths on a
-rising edge (run ``make_signoff_f64b942``). A parent brings each partition's
-clock pin to its own register target less the midpoint of these paths
-(LMR preview engine specification, Clock trees). The partition's sign-off
-reads a mean ``clk`` arrival of 1.445 ns at its registers at the slow
-corner, with its port registers within 0.052 ns of it (sign-off
-``lmr_part``, same run).
+rising edge. A parent brings each partition's clock pin to its own register
+target less the midpoint of these paths (LMR preview engine specification,
+Clock trees). The partition's sign-off reads a mean ``clk`` arrival of
+1.445 ns at its registers at the slow corner, with its port registers
+within 0.048 ns of it in ``func`` and ``bist`` (sign-off ``lmr_part``).
 
 Each crossing between the levels is one register-to-register cycle. The
 partition keeps 4.0 ns of each ``clk`` crossing and the parent 5.0 ns, with
@@ -480,10 +484,12 @@ those of the top. ``part_id``, ``rst_n`` and ``ring_rst_n`` are held to
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS, and ``make handoff-views`` then
-writes the top's LEF and Liberty views and collects the rest in
-``build/handoff`` from the routed results and the sign-off runs, without
-starting the physical flow.
+``make handoff`` runs after ``make signoff`` and reads what it left. It
+writes the top's LEF and Liberty views from the final database and collects
+the rest in ``build/handoff`` from the routed results and the sign-off runs.
+It never starts the physical flow, and it stops and names the missing files
+when ``make signoff`` has not run (``make handoff-views`` does the same work
+on existing results without that test).
 
 ======================================================  =========================================================
 File                                                    Contents
@@ -501,81 +507,117 @@ File                                                    Contents
 
 The manifest refuses a file that is missing or empty, or that differs from
 what sign-off judged, and the GDS check refuses a partition cell without
-content (``make test-handoff`` holds its failing cases). ``make handoff``
-has not run yet. It will run on the rebuilt layout.
+content (``make test-handoff`` holds its failing cases).
+
+No hand-off from a clean ``make signoff`` has passed the manifest yet. On
+the results of ``make_signoff_fe68ec4``, ``make handoff`` as it then stood
+ran the flow's finish step again, which wrote a new GDS, and the manifest
+refused it because sign-off had judged another. The target no longer enters
+the flow. On the same routed databases, ``make handoff-views`` wrote all 25
+files and passed the manifest check (run ``rebuild_2de9f84``).
 
 Note that the SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``
 for ``at_mean_arrival``. A chip timing run without that file replaces the
 reference by the mean arrivals given in Clock insertion.
 
-Known weaknesses
-----------------
+Antennas
+--------
 
-The project's README (Status) lists three, all from the signed-off layout
-that the rebuild replaces:
+The kit's SRAM views give a gate area at each input pin but no metal behind
+it, so the router's antenna budget at an SRAM input leaves out the macro's
+own metal, up to 82.8 of the ratio of 200 in the two-port macros and 122.0
+in the single-port one (run ``antenna_strict``, a figure of the kit's
+macros that was not measured again). The design therefore puts a diode
+(``sg13g2_antennanp``, about 1.1 fF) beside every SRAM input pin on a net at
+both levels, clock pins included. The final databases hold 1,264 of them in
+each partition and 780 at the top. They go in after the repair at global
+routing, because that repair counts a diode as a load and would split the
+net for fanout. Sign-off passed antenna, DRC and LVS at both levels with
+them.
 
-* The strip's top ``VDD`` rail under the partitions is fed only from the
-  channels. The top read 0.26% of ``VDD`` drop with it (sign-off run
-  ``lmr_top_close``), so it stood. In the rebuild the y halo removes that
-  row, and the strip's top rail is ``VSS``, fed by every TopMetal1 strap.
-* The top's macros had no halo in y. The row above the crystal table broke
-  the kit's N-well rule, and the second ECO round cut it (run
-  ``lmr_top_close_eco2c``). The rebuild keeps the gap with the 2.5 um halo.
-* The kit's antenna rule read strictly (a metal counts until a diffusion
-  joins the net) failed at both levels while sign-off, the kit's deck and
-  the router's check passed: 96 markers on 18 gates in the partition, ratios
-  200.1 to 247.2 against 200, and 114 markers on 22 gates at the top, worst
-  247.2 (run ``make_signoff_f64b942``). The check was withdrawn after that
-  run, and these figures have not been measured again.
-
-Most of those markers sat on SRAM input gates (run ``antenna_strict``),
-and their cause stays in the kit's views. An SRAM's LEF gives a gate area
-at each input pin but no metal behind it, so the router's antenna budget at
-an SRAM input leaves out the macro's own metal, up to 82.8 of the ratio of
-200 in the two-port macros and 122.0 in the single-port one. The design
-now puts a diode (``sg13g2_antennanp``) beside every SRAM input pin on a
-net at both levels, clock pins included, 1,264 in each partition and 780 at
-the top, each adding about 1.1 fF (LMR preview engine specification,
-Floorplan). They go in after the repair at global routing, because that
-repair counts a diode as a load and would split the net for fanout. The
-rebuild's sign-off passed them at both levels: antenna, DRC and LVS (run
-``rebuild_2de9f84``).
-
-The top's own pins face the same question from the chip's routing. In the
-signed-off layout, besides the router's diodes, each top port reaches
-exactly one standard cell inside the top and no partition or SRAM pin, so
-the partition and SRAM diodes do not sit on port nets.
+The top's own pins face the same question from the chip's routing. Each top
+port reaches exactly one standard cell inside the top and no partition or
+SRAM pin, and each input also reaches its own diode. The router's antenna
+repair left no diode on a port net. We read the table below with OpenROAD
+from the top's final database of run ``make_signoff_fe68ec4``
+(``lmr_top/base_eco2/6_final.odb``, the bytes that sign-off judged).
 
 ===========================  ==================================================================  ==========  ============
-Ports                        Cell at the port net                                                Diodes      Top wire
+Ports                        Cell at the port net                                                Diode (um)  Top wire
 ===========================  ==================================================================  ==========  ============
-every output                 driven by ``sg13g2_buf_8`` or ``sg13g2_buf_1``                      not needed  12 to 4899
-``evt_valid``                ``sg13g2_buf_8`` gate                                               1 of 1      751
-``evt_data``                 ``sg13g2_dlygate4sd3_1`` gate (62), ``sg13g2_buf_1`` (2)            5 of 64     13 to 427
-``drn_ready``                ``sg13g2_buf_8`` gate                                               0 of 1      1309
-``ring_in``                  ``sg13g2_buf_1`` gate                                               5 of 8      256 to 351
-``scan_in[11:0]``            ``sg13g2_buf_8`` gate (9), delay cell (2), ``sg13g2_buf_1`` (1)     3 of 12     752 to 2140
-``scan_in[27:12]``           ``sg13g2_dlygate4sd3_1`` gate                                       0 of 16     13 to 19
-``clk``, ``ring_clk``        ``sg13g2_buf_16`` gate                                              0 of 2      310
-``rst_n``, ``ring_rst_n``    ``sg13g2_buf_1`` or ``sg13g2_buf_4`` gate                           0 of 4      13 to 334
+every output                 driven by ``sg13g2_buf_8``, ``_4``, ``_2`` or ``_1``                none        12 to 4907
+``evt_valid``                ``sg13g2_dlygate4sd3_1`` gate                                       86          619
+``evt_data``                 ``sg13g2_dlygate4sd3_1`` gate                                       29 to 90    28 to 475
+``drn_ready``                ``sg13g2_buf_8`` gate                                               12          721
+``ring_in``                  ``sg13g2_buf_1`` gate (6), ``sg13g2_dlygate4sd3_1`` (2)             14 to 52    148 to 392
+``scan_in[11:0]``            ``sg13g2_buf_8`` gate (8), delay cell (3), ``sg13g2_buf_1`` (1)     292 to 302  618 to 2535
+``scan_in[27:12]``           ``sg13g2_dlygate4sd3_1`` gate                                       17 to 23    16 to 27
+``clk``, ``ring_clk``        ``sg13g2_buf_16`` gate                                              14          312
+``rst_n``, ``ring_rst_n``    ``sg13g2_buf_1``, ``sg13g2_buf_2`` or ``sg13g2_buf_4`` gate         13 to 16    16 to 752
 ``scan_en``, ``scan_mode``
 ===========================  ==================================================================  ==========  ============
 
-The top wire is the routed length in um from the pin to the cell, read from
-the database of run ``make_signoff_f64b942``. The diodes at the ports were
-placed by the router's antenna repair (``repair_antennas``, with the extra
-round of ``flow/common/antennas.tcl``) for the top's own wire, so their
-number changes with every routing and the rebuild will have its own.
+The diode column is the distance from the pin's centre to the centre of the
+port's diode, in x plus y. The top wire is the routed length in um of the
+port's net, the branch to the diode included.
 
 * Outputs are protected. The driving buffer's drain diffusion lies on the
   net, so the chip's wire always has a way to discharge.
-* Inputs are protected inside the block. In the rebuild every input port
-  of the top, all 108, gets a diode (``sg13g2_antennanp``) at its pin, just
-  inside the core edge, before the router fixes the wires
-  (``flow/lmr_top/partition_antennas.tcl``, section INPUT PORTS). The
-  chip's wire into an input therefore meets a diffusion next to the pin,
-  ahead of the top's own wire to the first gate, which on some inputs runs
-  over 1 mm. The rebuild's sign-off will judge these diodes with the rest.
+* Every one of the 108 inputs has a diode (``sg13g2_antennanp``), placed at
+  its pin just inside the core edge before the router fixes the wires
+  (``flow/lmr_top/partition_antennas.tcl``, section INPUT PORTS). Where the
+  core edge beside the pin is free, it stays 12 to 23 um from the pin (26
+  inputs). Detailed placement moved the other 82, up to 52 um on
+  ``ring_in``, 90 um on the event port and about 300 um on
+  ``scan_in[11:0]``. Those twelve pins lie at the die's south-west corner
+  beside the event FIFO's west half, and their diodes stand above the
+  macro. On these inputs the chip's wire meets a diffusion only after that
+  much of the top's own wire.
 * The hand-off LEF gives each pin's gate and diffusion areas, the port
   diode's included (``flow/common/abstract_antenna.py``), so the chip's
-  router counts them against its own wire.
+  router counts them against its own wire. It puts the whole net's areas on
+  the pin's own layer, wherever the diode stands.
+
+Known weaknesses
+----------------
+
+* The top's setup slack is +0.031 ns at the slow corner. Every one of the
+  worst paths runs from the kernel configuration registers
+  (``u_ctrl.ker_b``) beside the ring station, about 1 mm along the strip,
+  into the descriptor's shared multipliers. Holding those registers beside
+  the multipliers during global placement (``KER_ANCHOR=1``, run
+  ``ker_anchor``) gave +0.059 ns in one build on other thread counts. One
+  build does not establish the gain, so it is off by default and not in the
+  released layout.
+* The event FIFO's clock pins come 0.004 ns inside the late edge of their
+  window at the fast corner, and 0.029 ns at the slow corner (flat timing).
+* The flow's own reports count antenna diodes as fanout and list 20
+  partition drivers over 8. Sign-off does not count them and passes. The
+  router's antenna check kept one top net (``ring_hop[4]``) after detailed
+  routing, which the ECO's repair cleared.
+* The kit's extra DRC rules were not run on the released layout at either
+  level, since a release run leaves them out above 10,000 cells. They ran
+  clean on an earlier partition layout, without the SRAM diodes, where the
+  latch-up rule alone took 4.4 hours on one thread (run
+  ``lmr_part_freeze``). The main rules passed at both levels.
+* The SRAM clock tuning estimates the whole level again for every trial. It
+  took about 15 minutes of the partition's tree stage and 25 of the top's in
+  run ``rebuild_2de9f84`` and was not timed again (the whole tree stages took
+  19.3 and 36.8 minutes in ``make_signoff_fe68ec4``).
+* The static IR drop is judged with ideal TopMetal2 straps, so the drop
+  along the straps is the chip's (Power connection).
+* The hand-off constraints source the sign-off command's own ``sdc.tcl``
+  (Hand-off views). The Liberty views of both levels are written from one
+  extraction, the flow's, at every corner.
+* Sign-off's mutant check leaves 2 of 30 and 3 of 20 alive at the partition
+  and 1 of 20 at the top, and the specification's test plan gives each its
+  reason. The BIST read-back mutants are caught only by the stuck-bit runs
+  of ``make bench-extra``, which sign-off does not count.
+* The port diodes of 82 inputs stand 29 to 302 um from their pins
+  (Antennas).
+* The partitions' mean ``clk`` arrivals lie 0.08 to 0.30 ns after the top's
+  (Clock insertion), against the 0.2 ns offset of the budgets. The flat
+  skew and flat timing, which the chip relies on, pass.
+* No hand-off from a clean ``make signoff`` has passed its manifest yet
+  (Hand-off views). We have not run the kit's DRC with a neighbour abutted
+  (Outline and pins).

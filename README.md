@@ -97,14 +97,21 @@ Known weaknesses:
 - The top's setup margin is +0.031 ns. Every one of the worst paths runs
   from the kernel configuration registers `u_ctrl.ker_b`, beside the ring
   station, about 1 mm along the strip into the descriptor's shared
-  multipliers. Placing those registers beside `u_kernel` has not been tried
-  (run record `rebuild_2de9f84`).
+  multipliers (run record `rebuild_2de9f84`). Holding them beside the
+  multiplier during global placement (`KER_ANCHOR=1`, run `ker_anchor`)
+  gave +0.059 ns in one build on other thread counts; one build does not
+  establish the gain, so it is off by default and not in the release.
 - The event FIFO's clock pins come 0.004 ns inside the late edge of their
   window at the fast corner (0.029 ns at the slow corner).
 - The flow's own reports count antenna diodes as fanout and list 20
   partition drivers over 8; sign-off does not count them and passes. The
   router's antenna check kept one top net (`ring_hop[4]`) after detailed
   routing, which the ECO's repair cleared.
+- The kit's extra DRC rules have not run on the released layout at either
+  level: a release run leaves them out above 10,000 cells. They ran clean
+  on an earlier partition layout without the SRAM diodes, where the
+  latch-up rule alone took 4.4 hours on one thread (run `lmr_part_freeze`).
+  The main rules pass at both levels.
 - The SRAM clock tuning estimates the whole level again for every trial and
   takes about 15 minutes of the partition's tree stage and 25 of the top's.
 - The block's static IR drop is judged with ideal TopMetal2 straps; the
@@ -115,6 +122,14 @@ Known weaknesses:
   and 1 of 20 at the top; the specification's test plan gives each its
   reason. The BIST read-back mutants are caught only by the stuck-bit runs
   of `make bench-extra`, which sign-off does not count.
+- Placement moved the diodes of 82 top inputs 29 to 302 um from their pins
+  (the 12 `scan_in[11:0]` diodes about 300 um, above the event FIFO), and
+  the top's LEF still gives their diffusion at the pin (integration notes,
+  Antennas).
+- The partitions' mean `clk` arrivals lie 0.08 to 0.30 ns after the top's,
+  against the 0.2 ns offset of the budgets; `u_part0` and `u_part1` exceed
+  it. No check holds this figure; flat timing and the flat skew pass
+  (integration notes, Clock insertion).
 
 History is in `runs/` (`runs/README.rst` has the table of runs).
 
