@@ -9,6 +9,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WO
 PART_FLOW = $(ORFS) DESIGN_CONFIG=flow/lmr_part/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/lmr_top/config.mk
 
+# KER_ANCHOR = 1 holds the kernel's configuration registers beside the
+# multiplier during global placement (flow/lmr_top/ker_anchor.tcl). It is
+# an experiment (run record ker_anchor), off in make signoff and every
+# release run. It stays out of config.mk, whose settings the floorplan
+# check reads line by line and which must hold only the released flow.
+KER_ANCHOR ?= 0
+ifeq ($(KER_ANCHOR),1)
+TOP_FLOW += PRE_GLOBAL_PLACE_TCL=flow/lmr_top/ker_anchor.tcl \
+  POST_GLOBAL_PLACE_TCL=flow/lmr_top/ker_release.tcl KER_ANCHOR_PATTERN='u_descriptor.u_mul1*'
+endif
+
 PART_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_part/$(FLOW_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(FLOW_VARIANT)
 

@@ -35,7 +35,7 @@ placement (3325.2, 117.9 um) and holds the 32 registers there, as FIRM, in
 a block of 8 x 4. ``flow/lmr_top/ker_release.tcl`` frees them after global
 placement, before the scan stitching, so that legalisation and repair move
 them like any other cell. ``make ... KER_ANCHOR=1`` sets both hooks
-(``flow/lmr_top/config.mk``). In this run the two scripts were given on the
+(``flow/flow.mk``; at the time of this run it sat in ``flow/lmr_top/config.mk``, where the floorplan check could not read it). In this run the two scripts were given on the
 flow's command line as ``PRE_GLOBAL_PLACE_TCL`` and
 ``POST_GLOBAL_PLACE_TCL``; with the committed scripts and ``KER_ANCHOR=1``
 the global placement database came out the same bytes (sha1 5aa704fd...,

@@ -64,17 +64,6 @@ export PRE_IO_PLACEMENT_TCL = flow/lmr_top/pins.tcl
 # other ports pass the partitions' chains.
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 12
-# KER_ANCHOR = 1 holds the kernel's configuration registers beside the
-# multiplier during global placement (flow/lmr_top/ker_anchor.tcl). It is
-# an experiment (run record ker_anchor), off in make signoff and every
-# release run.
-KER_ANCHOR ?= 0
-ifeq ($(KER_ANCHOR),1)
-export PRE_GLOBAL_PLACE_TCL = flow/lmr_top/ker_anchor.tcl
-export POST_GLOBAL_PLACE_TCL = flow/lmr_top/ker_release.tcl
-export KER_ANCHOR_PATTERN = u_descriptor.u_mul1*
-endif
-
 # REPAIR
 # As in the partition: slew and capacitance keep a margin for routed nets
 # that come out longer than their estimate and for the diodes added later.
