@@ -11,8 +11,9 @@ and ring registers is in the LMR interface specification.
 Unless another source is named, every figure below was read from run
 ``make_signoff_fe68ec4``, a ``make signoff`` from a clean checkout at commit
 fe68ec4 that gave SIGNOFF PASS at both levels in release runs and passed
-every project check. Its routed databases, views and reports are those of
-the layout that is released. Figures that come from the constraints or the
+every project check. Release 1.0's run, ``make_signoff_c584b08``, built
+the same routed databases again, byte for byte, and gave the same sign-off
+figures, so the released layout is the one described here. Figures that come from the constraints or the
 specifications name those instead.
 
 Outline and pins
@@ -509,12 +510,10 @@ The manifest refuses a file that is missing or empty, or that differs from
 what sign-off judged, and the GDS check refuses a partition cell without
 content (``make test-handoff`` holds its failing cases).
 
-No hand-off from a clean ``make signoff`` has passed the manifest yet. On
-the results of ``make_signoff_fe68ec4``, ``make handoff`` as it then stood
-ran the flow's finish step again, which wrote a new GDS, and the manifest
-refused it because sign-off had judged another. The target no longer enters
-the flow. On the same routed databases, ``make handoff-views`` wrote all 25
-files and passed the manifest check (run ``rebuild_2de9f84``).
+Release 1.0's hand-off (run ``make_signoff_c584b08``) came from ``make
+handoff`` after ``make signoff`` in a clean checkout: 25 files, the GDS
+check and the manifest check passed, in 87 s. Its manifest is committed
+with the release note.
 
 Note that the SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``
 for ``at_mean_arrival``. A chip timing run without that file replaces the
@@ -595,11 +594,10 @@ Known weaknesses
   partition drivers over 8. Sign-off does not count them and passes. The
   router's antenna check kept one top net (``ring_hop[4]``) after detailed
   routing, which the ECO's repair cleared.
-* The kit's extra DRC rules were not run on the released layout at either
-  level, since a release run leaves them out above 10,000 cells. They ran
-  clean on an earlier partition layout, without the SRAM diodes, where the
-  latch-up rule alone took 4.4 hours on one thread (run
-  ``lmr_part_freeze``). The main rules passed at both levels.
+* The kit's extra DRC rules have not run on the top's released layout,
+  since a release run leaves them out above 10,000 cells. On the released
+  partition layout they ran with no marker, 862 rules in 9,271 s (run
+  ``make_signoff_c584b08``). The main rules passed at both levels.
 * The SRAM clock tuning estimates the whole level again for every trial. It
   took about 15 minutes of the partition's tree stage and 25 of the top's in
   run ``rebuild_2de9f84`` and was not timed again (the whole tree stages took
@@ -618,6 +616,5 @@ Known weaknesses
 * The partitions' mean ``clk`` arrivals lie 0.08 to 0.30 ns after the top's
   (Clock insertion), against the 0.2 ns offset of the budgets. The flat
   skew and flat timing, which the chip relies on, pass.
-* No hand-off from a clean ``make signoff`` has passed its manifest yet
-  (Hand-off views). We have not run the kit's DRC with a neighbour abutted
+* We have not run the kit's DRC with a neighbour abutted
   (Outline and pins).

@@ -203,3 +203,12 @@ with ideal clocks. Area is the core.
      - 0
      - not judged
      - as base
+   * - make_signoff_c584b08
+     - both levels, ``make signoff`` and ``make handoff`` in a clean clone at c584b08 (variant base, base_eco2, 8 threads); release 1.0
+     - release sign-off of both levels (``lock`` included); every project check but the floorplan check, which could not run (passed at bc11155 on the same databases); hand-off 25 files
+     - +0.031 (sign-off, slow); partition +0.707; flat +0.031
+     - 0.00
+     - +0.055 (fast); partition +0.046; flat +0.048
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck); partition extra rules 0; SIGNOFF PASS at both levels
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um

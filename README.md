@@ -21,37 +21,36 @@ shown.
 
 ## Targets and measured figures
 
-RTL is frozen at commit 5a20e4e. Figures marked `rebuild_2de9f84` come from
-the working build of both levels at commit 2de9f84 (run record
-`runs/rebuild_2de9f84.rst`); `make signoff` has not yet run end to end on
-that commit.
+RTL is frozen at commit 5a20e4e. Every figure marked `make_signoff_c584b08`
+comes from release 1.0's run: `make signoff` and `make handoff` from a clean checkout
+at commit c584b08 (run record `runs/make_signoff_c584b08.rst`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `rebuild_2de9f84` |
-| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `rebuild_2de9f84` |
-| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `rebuild_2de9f84` |
-| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, d55049a |
-| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, d55049a |
-| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `rebuild_2de9f84` |
-| partition setup, slow corner | 0 ns | +0.707 ns (sign-off, extracted) | `rebuild_2de9f84` |
-| partition hold, fast corner | 0 ns | +0.046 ns (sign-off, extracted) | `rebuild_2de9f84` |
-| top setup and hold | 0 ns | setup +0.031 ns (slow), hold +0.055 ns (fast), sign-off, extracted, every mode | `rebuild_2de9f84` |
-| setup and hold, flat across both levels | 0 ns | setup +0.031 ns at the slow corner (`ker_b` into `u_descriptor.u_mul1`), hold +0.048 ns at the fast corner, every mode | `make flat-timing`, `rebuild_2de9f84` |
-| SRAM paths, function mode | 0.5 ns setup slack | 1.325 ns, all 19 macros, flat at the slow corner | `make flat-timing`, `rebuild_2de9f84` |
-| SRAM clock pins ahead of their registers | 0 to 0.2 ns | slow corner: banks 0.073 to 0.135 ns, FIFO halves 0.029 to 0.055 ns, table 0.067 ns; fast corner: banks 0.039 to 0.086, FIFO 0.004 to 0.037, table 0.037 ns; every mode | `make flat-timing`, `rebuild_2de9f84` |
-| insertion delay, flat | 5.1 ns | `clk` 2.54 to 3.36 ns, `ring_clk` 3.26 to 3.86 ns (slow) | `make flat-timing`, `rebuild_2de9f84` |
-| skew, flat | 0.7 ns | `clk` 0.521 ns slow, 0.357 typical, 0.267 fast; `ring_clk` 0.248 ns slow | `make flat-timing`, `rebuild_2de9f84` |
-| static IR drop, both levels | 3% per rail | summed 0.179% VDD, 0.197% VSS (partition 0.059/0.061%, top 0.120/0.136%, sign-off) | `make check-levels`, `rebuild_2de9f84` |
-| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `rebuild_2de9f84` |
-| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `rebuild_2de9f84` |
-| partition utilization | 52% | 51.8% | `make check-floorplan`, `rebuild_2de9f84` |
-| partition aspect | 3:2 | 1.500 | `make check-floorplan`, `rebuild_2de9f84` |
+| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `make_signoff_c584b08` |
+| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `make_signoff_c584b08` |
+| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `make_signoff_c584b08` |
+| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `make_signoff_c584b08` |
+| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `make_signoff_c584b08` |
+| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `make_signoff_c584b08` |
+| partition setup, slow corner | 0 ns | +0.707 ns (sign-off, extracted) | `make_signoff_c584b08` |
+| partition hold, fast corner | 0 ns | +0.046 ns (sign-off, extracted) | `make_signoff_c584b08` |
+| top setup and hold | 0 ns | setup +0.031 ns (slow), hold +0.055 ns (fast), sign-off, extracted, every mode | `make_signoff_c584b08` |
+| setup and hold, flat across both levels | 0 ns | setup +0.031 ns at the slow corner (`ker_b` into `u_descriptor.u_mul1`), hold +0.048 ns at the fast corner, every mode | `make flat-timing`, `make_signoff_c584b08` |
+| SRAM paths, function mode | 0.5 ns setup slack | 1.325 ns, all 19 macros, flat at the slow corner | `make flat-timing`, `make_signoff_c584b08` |
+| SRAM clock pins ahead of their registers | 0 to 0.2 ns | slow corner: banks 0.073 to 0.135 ns, FIFO halves 0.029 to 0.055 ns, table 0.067 ns; fast corner: banks 0.039 to 0.086, FIFO 0.004 to 0.037, table 0.037 ns; every mode | `make flat-timing`, `make_signoff_c584b08` |
+| insertion delay, flat | 5.1 ns | `clk` 2.54 to 3.36 ns, `ring_clk` 3.26 to 3.86 ns (slow) | `make flat-timing`, `make_signoff_c584b08` |
+| skew, flat | 0.7 ns | `clk` 0.521 ns slow, 0.357 typical, 0.267 fast; `ring_clk` 0.248 ns slow | `make flat-timing`, `make_signoff_c584b08` |
+| static IR drop, both levels | 3% per rail | summed 0.179% VDD, 0.197% VSS (partition 0.059/0.061%, top 0.120/0.136%, sign-off) | `make check-levels`, `make_signoff_c584b08` |
+| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `make_signoff_c584b08` |
+| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `make_signoff_c584b08` |
+| partition utilization | 52% | 52.0% (the check's projected figure) | `make check-floorplan` at bc11155 on `make_signoff_c584b08` |
+| partition aspect | 3:2 | 1.500 | `make check-floorplan` at bc11155 on `make_signoff_c584b08` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| placed cells, about 83,000 in the plan | none | partition 20,065 and 1,368 diodes; top 46,401 and 2,025 diodes; four partitions and the top 126,661, and 7,497 diodes (fill and macros not counted) | `rebuild_2de9f84` |
-| scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `rebuild_2de9f84` |
-| scan shift through every chain | every chain | 28 of 28 chains (602 to 613 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `rebuild_2de9f84` |
-| router, antenna and DRC violations | 0 | 0 router and 0 DRC at both levels; sign-off antenna 0 at both levels (the router's own check kept one top net until the ECO) | `rebuild_2de9f84` |
+| placed cells, about 83,000 in the plan | none | partition 20,065 and 1,368 diodes; top 46,401 and 2,025 diodes; four partitions and the top 126,661, and 7,497 diodes (fill and macros not counted) | `make_signoff_c584b08` |
+| scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan` at bc11155 on `make_signoff_c584b08` |
+| scan shift through every chain | every chain | 28 of 28 chains (602 to 613 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `make_signoff_c584b08` |
+| router, antenna and DRC violations | 0 | 0 router and 0 DRC at both levels; sign-off antenna 0 at both levels (the router's own check kept one top net until the ECO) | `make_signoff_c584b08` |
 
 The plan estimated 17,000 cells a partition and 15,000 for the top. The
 partition came out near it (16,044 synthesized). The top's own logic is
@@ -62,35 +61,33 @@ antenna diodes; nothing was padded or cut to meet the estimate.
 
 ## Status
 
-Both levels were rebuilt at commit 2de9f84 with the floorplan, antenna and
-SRAM clock changes of run `rebuild_2de9f84`, in a working build on 8 threads
-as `make signoff` runs them:
+Release 1.0 (tag `v1.0`, release note `runs/release_1.0.rst`) is the
+run `make_signoff_c584b08` at commit c584b08, from a clean checkout with an
+empty build folder (4 h 29 min, and `make handoff` 87 s):
 
-- `lmr_part`: **SIGNOFF PASS** in a release run (`signoff run --release`,
-  30 passed), setup +0.707 ns, hold +0.046 ns.
-- `lmr_top`: **SIGNOFF PASS** in a whole run with `--record` (30 passed),
-  setup +0.031 ns, hold +0.055 ns, DRC, LVS, antenna, IR, clocks,
-  electrical and the die-area goal clean. The top's sign-off leaves out the
-  kit's extra DRC rules, as a release run does above 10,000 cells (reason
-  in `signoff/lmr_top.toml`).
-- Project checks on these results: flat timing (FLAT TIMING PASS in every
-  mode and corner, the SRAM clock window included), scan shift of both
-  levels, four-state, level checks, SRAM slack, floorplan check, bench and
-  bench extras, and the ring sequences replayed on the RTL and on the routed
-  netlists all passed.
-- `signoff/pending` is empty.
-
-`make signoff` ran end to end from a clean checkout at commit fe68ec4
-(run `make_signoff_fe68ec4`, 4 h 14 min): SIGNOFF PASS at both levels in
-release runs and every project check passed, with the same figures as
-`rebuild_2de9f84` (the routed databases are the same bytes).
-
-Open: `make handoff` on that clone re-entered the flow, rewrote the GDS and
-the ECO rounds, and its manifest check refused the views (sign-off had
-judged another GDS). Release 1.0 waits for that target to be fixed; it is
-not tagged. An experiment holding `u_ctrl.ker_*` beside the multiplier
-(`KER_ANCHOR=1`, run `ker_anchor`, off by default) moved sign-off setup to
-+0.059 ns in one build.
+- `lmr_part`: **SIGNOFF PASS** in a release run (30 passed, the locked
+  limits' `lock` check among them), setup +0.707 ns, hold +0.046 ns.
+- `lmr_top`: **SIGNOFF PASS** in a release run (31 passed, `lock` among
+  them), setup +0.031 ns, hold +0.055 ns, DRC, LVS, antenna, IR, clocks, electrical and
+  the die-area goal clean.
+- Project checks passed: flat timing in every mode and corner (the SRAM
+  clock window included), scan shift of both levels, four-state, level
+  checks, SRAM slack, bench and bench extras, and the ring sequences
+  replayed on the RTL and on the routed netlists.
+- **Miss:** the floorplan check could not run at c584b08 (`make signoff:
+  failed: check-floorplan`): the `KER_ANCHOR` experiment switch had put a
+  make conditional into `flow/lmr_top/config.mk`, which the check reads line
+  by line. Commit bc11155 moved the switch to `flow/flow.mk`, and `make
+  check-floorplan` at bc11155 passed on the run's databases. A whole `make
+  signoff` at the tagged commit has not run.
+- `make handoff` then wrote every view from the signed-off results without
+  entering the flow again, and its manifest check passed (25 files,
+  `runs/release_1.0.manifest`).
+- The kit's extra DRC rules, which a release run leaves out, ran on the
+  released partition layout with no marker (862 rules, sign-off `--only
+  drc`, 9,271 s); on the top they have not run.
+- `signoff/pending` is empty. The routed databases are the same bytes as
+  in the runs `rebuild_2de9f84` and `make_signoff_fe68ec4`.
 
 Known weaknesses:
 
@@ -107,11 +104,11 @@ Known weaknesses:
   partition drivers over 8; sign-off does not count them and passes. The
   router's antenna check kept one top net (`ring_hop[4]`) after detailed
   routing, which the ECO's repair cleared.
-- The kit's extra DRC rules have not run on the released layout at either
-  level: a release run leaves them out above 10,000 cells. They ran clean
-  on an earlier partition layout without the SRAM diodes, where the
-  latch-up rule alone took 4.4 hours on one thread (run `lmr_part_freeze`).
-  The main rules pass at both levels.
+- The kit's extra DRC rules have not run on the top's released layout: a
+  release run leaves them out above 10,000 cells, and on the 14.3 mm2 top
+  they would run past a working session. On the partition they ran with no
+  marker (run `make_signoff_c584b08`, 9,271 s). The main rules pass at
+  both levels.
 - The SRAM clock tuning estimates the whole level again for every trial and
   takes about 15 minutes of the partition's tree stage and 25 of the top's.
 - The block's static IR drop is judged with ideal TopMetal2 straps; the
@@ -130,6 +127,8 @@ Known weaknesses:
   against the 0.2 ns offset of the budgets; `u_part0` and `u_part1` exceed
   it. No check holds this figure; flat timing and the flat skew pass
   (integration notes, Clock insertion).
+- The release run's floorplan check could not run at c584b08 (Status); it
+  passed at bc11155 on the same databases, outside a whole `make signoff`.
 
 History is in `runs/` (`runs/README.rst` has the table of runs).
 
