@@ -13,7 +13,9 @@ Unless another source is named, every figure below was read from run
 fe68ec4 that gave SIGNOFF PASS at both levels in release runs and passed
 every project check. Release 1.0's run, ``make_signoff_c584b08``, built
 the same routed databases again, byte for byte, and gave the same sign-off
-figures, so the released layout is the one described here. Figures that come from the constraints or the
+figures, so the released layout is the one described here. So did run
+``make_signoff_3ff41e4`` at the tagged commit, in which every project check
+passed. Figures that come from the constraints or the
 specifications name those instead.
 
 Outline and pins
@@ -513,7 +515,9 @@ content (``make test-handoff`` holds its failing cases).
 Release 1.0's hand-off (run ``make_signoff_c584b08``) came from ``make
 handoff`` after ``make signoff`` in a clean checkout: 25 files, the GDS
 check and the manifest check passed, in 87 s. Its manifest is committed
-with the release note.
+with the release note. Run ``make_signoff_3ff41e4`` at the tagged commit
+wrote the same 25 files in 78 s; the GDS and the SPEF files differ from
+release 1.0's in some bytes, which the run record describes.
 
 Note that the SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``
 for ``at_mean_arrival``. A chip timing run without that file replaces the

@@ -212,3 +212,21 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna, 0 DRC (main deck); partition extra rules 0; SIGNOFF PASS at both levels
      - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - port_pins
+     - lmr_top, experiment to global route (4 threads; partition of make_signoff_c584b08)
+     - global route
+     - +0.015 (flow's estimate after repair; release run +0.004)
+     - 0.00
+     - met (flow's estimate)
+     - 13 congestion-report entries (release run 24)
+     - not run; 0 antenna violations at global route
+     - as base; input-port diodes all within 20.6 um of their pins (86 of 108 over 20 um before)
+   * - make_signoff_3ff41e4
+     - both levels, ``make signoff`` and ``make handoff`` in a clean clone at 3ff41e4 (tag v1.0; variant base, base_eco2, 8 threads)
+     - release sign-off of both levels (``lock`` included); every project check, the floorplan check included; hand-off 25 files
+     - +0.031 (sign-off, slow); partition +0.707; flat +0.031
+     - 0.00
+     - +0.055 (fast); partition +0.046; flat +0.048
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS at both levels
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um

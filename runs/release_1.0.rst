@@ -92,3 +92,15 @@ These are the README's, as they stand at the tag:
   figure.
 - The release run's floorplan check could not run (above); it passed at
   bc11155 on the same databases, outside a whole ``make signoff``.
+
+Addendum: a whole run at the tagged commit
+------------------------------------------
+
+After the tag, run ``make_signoff_3ff41e4`` (record
+``runs/make_signoff_3ff41e4.rst``) ran ``make signoff`` and ``make handoff``
+in a fresh clone of the tagged commit with an empty build folder. Every
+step passed, the floorplan check included (``make signoff: every step
+passed``), and the hand-off check passed with 25 files. The routed
+databases are the same bytes as at c584b08 and every sign-off figure is the
+same, so the listed miss above is cleared for the tagged commit. The tag
+was not moved; this addendum and the run record land after it.

@@ -21,36 +21,39 @@ shown.
 
 ## Targets and measured figures
 
-RTL is frozen at commit 5a20e4e. Every figure marked `make_signoff_c584b08`
-comes from release 1.0's run: `make signoff` and `make handoff` from a clean checkout
-at commit c584b08 (run record `runs/make_signoff_c584b08.rst`).
+RTL is frozen at commit 5a20e4e. Every figure marked `make_signoff_3ff41e4`
+comes from the run `make signoff` and `make handoff` from a clean checkout
+at commit 3ff41e4, the commit tagged `v1.0` (run record
+`runs/make_signoff_3ff41e4.rst`). Its figures equal those of release 1.0's
+first run, `make_signoff_c584b08`, and the routed databases are the same
+bytes.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `make_signoff_c584b08` |
-| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `make_signoff_c584b08` |
-| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `make_signoff_c584b08` |
-| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `make_signoff_c584b08` |
-| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `make_signoff_c584b08` |
-| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `make_signoff_c584b08` |
-| partition setup, slow corner | 0 ns | +0.707 ns (sign-off, extracted) | `make_signoff_c584b08` |
-| partition hold, fast corner | 0 ns | +0.046 ns (sign-off, extracted) | `make_signoff_c584b08` |
-| top setup and hold | 0 ns | setup +0.031 ns (slow), hold +0.055 ns (fast), sign-off, extracted, every mode | `make_signoff_c584b08` |
-| setup and hold, flat across both levels | 0 ns | setup +0.031 ns at the slow corner (`ker_b` into `u_descriptor.u_mul1`), hold +0.048 ns at the fast corner, every mode | `make flat-timing`, `make_signoff_c584b08` |
-| SRAM paths, function mode | 0.5 ns setup slack | 1.325 ns, all 19 macros, flat at the slow corner | `make flat-timing`, `make_signoff_c584b08` |
-| SRAM clock pins ahead of their registers | 0 to 0.2 ns | slow corner: banks 0.073 to 0.135 ns, FIFO halves 0.029 to 0.055 ns, table 0.067 ns; fast corner: banks 0.039 to 0.086, FIFO 0.004 to 0.037, table 0.037 ns; every mode | `make flat-timing`, `make_signoff_c584b08` |
-| insertion delay, flat | 5.1 ns | `clk` 2.54 to 3.36 ns, `ring_clk` 3.26 to 3.86 ns (slow) | `make flat-timing`, `make_signoff_c584b08` |
-| skew, flat | 0.7 ns | `clk` 0.521 ns slow, 0.357 typical, 0.267 fast; `ring_clk` 0.248 ns slow | `make flat-timing`, `make_signoff_c584b08` |
-| static IR drop, both levels | 3% per rail | summed 0.179% VDD, 0.197% VSS (partition 0.059/0.061%, top 0.120/0.136%, sign-off) | `make check-levels`, `make_signoff_c584b08` |
-| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `make_signoff_c584b08` |
-| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `make_signoff_c584b08` |
-| partition utilization | 52% | 52.0% (the check's projected figure) | `make check-floorplan` at bc11155 on `make_signoff_c584b08` |
-| partition aspect | 3:2 | 1.500 | `make check-floorplan` at bc11155 on `make_signoff_c584b08` |
+| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `make_signoff_3ff41e4` |
+| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `make_signoff_3ff41e4` |
+| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `make_signoff_3ff41e4` |
+| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `make_signoff_3ff41e4` |
+| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `make_signoff_3ff41e4` |
+| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `make_signoff_3ff41e4` |
+| partition setup, slow corner | 0 ns | +0.707 ns (sign-off, extracted) | `make_signoff_3ff41e4` |
+| partition hold, fast corner | 0 ns | +0.046 ns (sign-off, extracted) | `make_signoff_3ff41e4` |
+| top setup and hold | 0 ns | setup +0.031 ns (slow), hold +0.055 ns (fast), sign-off, extracted, every mode | `make_signoff_3ff41e4` |
+| setup and hold, flat across both levels | 0 ns | setup +0.031 ns at the slow corner (`ker_b` into `u_descriptor.u_mul1`), hold +0.048 ns at the fast corner, every mode | `make flat-timing`, `make_signoff_3ff41e4` |
+| SRAM paths, function mode | 0.5 ns setup slack | 1.325 ns, all 19 macros, flat at the slow corner | `make flat-timing`, `make_signoff_3ff41e4` |
+| SRAM clock pins ahead of their registers | 0 to 0.2 ns | slow corner: banks 0.073 to 0.135 ns, FIFO halves 0.029 to 0.055 ns, table 0.067 ns; fast corner: banks 0.039 to 0.086, FIFO 0.004 to 0.037, table 0.037 ns; every mode | `make flat-timing`, `make_signoff_3ff41e4` |
+| insertion delay, flat | 5.1 ns | `clk` 2.54 to 3.36 ns, `ring_clk` 3.26 to 3.86 ns (slow) | `make flat-timing`, `make_signoff_3ff41e4` |
+| skew, flat | 0.7 ns | `clk` 0.521 ns slow, 0.357 typical, 0.267 fast; `ring_clk` 0.248 ns slow | `make flat-timing`, `make_signoff_3ff41e4` |
+| static IR drop, both levels | 3% per rail | summed 0.179% VDD, 0.197% VSS (partition 0.059/0.061%, top 0.120/0.136%, sign-off) | `make check-levels`, `make_signoff_3ff41e4` |
+| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `make_signoff_3ff41e4` |
+| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `make_signoff_3ff41e4` |
+| partition utilization | 52% | 52.0% (the check's projected figure) | `make check-floorplan`, `make_signoff_3ff41e4` |
+| partition aspect | 3:2 | 1.500 | `make check-floorplan`, `make_signoff_3ff41e4` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| placed cells, about 83,000 in the plan | none | partition 20,065 and 1,368 diodes; top 46,401 and 2,025 diodes; four partitions and the top 126,661, and 7,497 diodes (fill and macros not counted) | `make_signoff_c584b08` |
-| scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan` at bc11155 on `make_signoff_c584b08` |
-| scan shift through every chain | every chain | 28 of 28 chains (602 to 613 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `make_signoff_c584b08` |
-| router, antenna and DRC violations | 0 | 0 router and 0 DRC at both levels; sign-off antenna 0 at both levels (the router's own check kept one top net until the ECO) | `make_signoff_c584b08` |
+| placed cells, about 83,000 in the plan | none | partition 20,065 and 1,368 diodes; top 46,401 and 2,025 diodes; four partitions and the top 126,661, and 7,497 diodes (fill and macros not counted) | `make_signoff_3ff41e4` |
+| scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `make_signoff_3ff41e4` |
+| scan shift through every chain | every chain | 28 of 28 chains (602 to 613 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `make_signoff_3ff41e4` |
+| router, antenna and DRC violations | 0 | 0 router and 0 DRC at both levels; sign-off antenna 0 at both levels (the router's own check kept one top net until the ECO) | `make_signoff_3ff41e4` |
 
 The plan estimated 17,000 cells a partition and 15,000 for the top. The
 partition came out near it (16,044 synthesized). The top's own logic is
@@ -61,33 +64,31 @@ antenna diodes; nothing was padded or cut to meet the estimate.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, release note `runs/release_1.0.rst`) is the
-run `make_signoff_c584b08` at commit c584b08, from a clean checkout with an
-empty build folder (4 h 29 min, and `make handoff` 87 s):
+Release 1.0 (tag `v1.0`, release note `runs/release_1.0.rst`) is commit
+3ff41e4. Run `make_signoff_3ff41e4` ran `make signoff` at that commit from
+a clean checkout with an empty build folder (4 h 41 min), and then `make
+handoff` (78 s). Every step passed:
 
 - `lmr_part`: **SIGNOFF PASS** in a release run (30 passed, the locked
   limits' `lock` check among them), setup +0.707 ns, hold +0.046 ns.
 - `lmr_top`: **SIGNOFF PASS** in a release run (31 passed, `lock` among
-  them), setup +0.031 ns, hold +0.055 ns, DRC, LVS, antenna, IR, clocks, electrical and
-  the die-area goal clean.
+  them), setup +0.031 ns, hold +0.055 ns, DRC, LVS, antenna, IR, clocks,
+  electrical and the die-area goal clean.
 - Project checks passed: flat timing in every mode and corner (the SRAM
   clock window included), scan shift of both levels, four-state, level
-  checks, SRAM slack, bench and bench extras, and the ring sequences
-  replayed on the RTL and on the routed netlists.
-- **Miss:** the floorplan check could not run at c584b08 (`make signoff:
-  failed: check-floorplan`): the `KER_ANCHOR` experiment switch had put a
-  make conditional into `flow/lmr_top/config.mk`, which the check reads line
-  by line. Commit bc11155 moved the switch to `flow/flow.mk`, and `make
-  check-floorplan` at bc11155 passed on the run's databases. A whole `make
-  signoff` at the tagged commit has not run.
+  checks, SRAM slack, the floorplan check, bench and bench extras, and the
+  ring sequences replayed on the RTL and on the routed netlists.
 - `make handoff` then wrote every view from the signed-off results without
-  entering the flow again, and its manifest check passed (25 files,
-  `runs/release_1.0.manifest`).
+  entering the flow again, and its manifest check passed (25 files).
+- The release's first run, `make_signoff_c584b08` at commit c584b08, built
+  the same routed databases and gave the same figures, but its floorplan
+  check could not run (a make conditional in the top's `config.mk`, moved
+  out in bc11155). Run `make_signoff_3ff41e4` clears that miss.
 - The kit's extra DRC rules, which a release run leaves out, ran on the
   released partition layout with no marker (862 rules, sign-off `--only
-  drc`, 9,271 s); on the top they have not run.
-- `signoff/pending` is empty. The routed databases are the same bytes as
-  in the runs `rebuild_2de9f84` and `make_signoff_fe68ec4`.
+  drc`, 9,271 s, beside `make_signoff_c584b08`); on the top they have not
+  run.
+- `signoff/pending` is empty.
 
 Known weaknesses:
 
@@ -122,13 +123,16 @@ Known weaknesses:
 - Placement moved the diodes of 82 top inputs 29 to 302 um from their pins
   (the 12 `scan_in[11:0]` diodes about 300 um, above the event FIFO), and
   the top's LEF still gives their diffusion at the pin (integration notes,
-  Antennas).
+  Antennas). The cause is pins beside the top macros, where no row meets
+  the edge, and a crowded first row of the strip. An experiment to global
+  route (`runs/port_pins.rst`) kept pins off rowless edges and fixed each
+  diode at its pin before placement: every diode within 20.6 um, timing and
+  congestion no worse. It is not in the release flow; releasing it needs a
+  whole `make signoff` again.
 - The partitions' mean `clk` arrivals lie 0.08 to 0.30 ns after the top's,
   against the 0.2 ns offset of the budgets; `u_part0` and `u_part1` exceed
   it. No check holds this figure; flat timing and the flat skew pass
   (integration notes, Clock insertion).
-- The release run's floorplan check could not run at c584b08 (Status); it
-  passed at bc11155 on the same databases, outside a whole `make signoff`.
 
 History is in `runs/` (`runs/README.rst` has the table of runs).
 
