@@ -60,13 +60,13 @@ test-sram-slack:
 # a --record run of its own writes), and the
 # project's own checks. The partition's sign-off needs only the partition,
 # so it runs beside the top's layout: the top's flow on RELEASE_CORES
-# threads and the partition's sign-off on SIGNOFF_PART_CORES, 14 of the 15
+# threads and the partition's sign-off on SIGNOFF_PART_CORES, 15 of the 15
 # cores. Its log is build/signoff/lmr_part.log. Once the layouts stand,
 # every step runs even when an earlier one fails, each with -k so that a
 # step of several parts (bench-extra) runs them all, and the
 # target fails if any did.
-RELEASE_CORES ?= 8
-SIGNOFF_PART_CORES ?= 6
+RELEASE_CORES ?= 12
+SIGNOFF_PART_CORES ?= 3
 SIGNOFF_RUN_OUT = build/signoff
 SIGNOFF_RUN_FLAGS ?= --release
 SIGNOFF_CHECKS = signoff-top flat-timing scan-shift-part scan-shift-top fourstate \

@@ -99,7 +99,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 # top's own step flow/lmr_top/eco_round2.tcl (port drivers and SRAM input
 # slews). Both rounds run on a fixed eight threads, so that a rerun repeats
 # them.
-ECO_CORES = 8
+ECO_CORES = 12
 TOP_ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 TOP_ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(TOP_ECO2_VARIANT)
 TOP_ECO2_FLOW = $(ORFS) NUM_CORES=$(ECO_CORES) DESIGN_CONFIG=flow/lmr_top/config.mk FLOW_VARIANT=$(TOP_ECO2_VARIANT) \

@@ -41,10 +41,22 @@ module lmr_kernel (
   localparam int ROW_Z [3] = '{4, 5, 2};
 
   logic signed [16:0] b_coef;
+  logic [15:0]        a_coef;
   logic [17:0]        matrix [6];     // u u^T, then P
   logic [15:0]        u [3];
 
-  assign b_coef = $signed({1'b0, ker_b}) - $signed({1'b0, ker_a});
+  // KERNEL REGISTERS
+  // One copy of both registers per event, taken before phase 3, so that a ring write during an
+  // event cannot give it a matrix made from two values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_coef <= '0;
+      b_coef <= '0;
+    end else if (phase == 4'd2) begin
+      a_coef <= ker_a;
+      b_coef <= $signed({1'b0, ker_b}) - $signed({1'b0, ker_a});
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -65,7 +77,7 @@ module lmr_kernel (
           matrix[3'(phase + 4'd1)] <= 18'(m1_product >>> 14);
         end
         4'd5, 4'd6, 4'd7: begin
-          matrix[3'(phase - 4'd5)] <= 18'(m0_product >>> 14) + {2'b0, ker_a};
+          matrix[3'(phase - 4'd5)] <= 18'(m0_product >>> 14) + {2'b0, a_coef};
           matrix[3'(phase - 4'd2)] <= 18'(m1_product >>> 14);
         end
         default: ;

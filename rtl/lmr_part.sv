@@ -283,7 +283,7 @@ module lmr_part #(
     .ring_rst_n (ring_sync_rst_n),
     .ring_in    (ring_in),
     .ring_out   (ring_out),
-    .id_offset  (parity),
+    .id_offset  (part_id),
     .clk        (clk),
     .rst_n      (core_rst_n),
     .cfg_valid  (cfg_valid),

@@ -28,7 +28,16 @@ module lmr_ring_station #(
   logic                     write_request;
   logic                     write_ack;
   logic                     write_ack_seen;
-  logic                     write_pending;
+  logic                     held_busy;               // the last handshake has not ended
+  logic                     take_frame;
+  logic                     take_waiting;
+  logic                     keep_frame;
+  logic                     core_ready;              // the core is out of reset, as ring_clk sees it
+  logic [7:0]               frame_address;
+  logic [23:0]              frame_data;
+  logic [39:0]              frame_write;
+  logic                     waiting;
+  logic [39:0]              waiting_write;
   logic [7:0]               write_address;
   logic [31:0]              write_data;
   logic [31:0]              identity;
@@ -58,9 +67,6 @@ module lmr_ring_station #(
     end
   end
 
-  // A write is refused while an earlier one still waits for the core, which only happens during a
-  // core reset. The decision is taken with the address byte, when the acknowledge of a write sent
-  // with the least gap has already come back.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       read_here    <= 1'b0;
@@ -68,8 +74,6 @@ module lmr_ring_station #(
     end else if (header) begin
       read_here    <= !ring_in[6] && !ring_in[5] && (ring_in[4:0] == 5'd0);
       write_accept <= ring_in[6] && addressed;
-    end else if (position == 3'd1) begin
-      write_accept <= write_accept && !write_pending;
     end
   end
 
@@ -111,21 +115,61 @@ module lmr_ring_station #(
 
   // WRITE CAPTURE
   always_ff @(posedge ring_clk) begin
-    if (write_accept && !write_pending && (position == 3'd1)) begin
-      write_address <= ring_in;
+    if (write_accept && (position == 3'd1)) begin
+      frame_address <= ring_in;
     end
     if (write_accept && (position >= 3'd2)) begin
-      write_data <= {ring_in, write_data[31:8]};
+      frame_data <= {ring_in, frame_data[23:8]};
     end
   end
 
   assign write_complete = write_accept && (position == LAST_BYTE);
-  assign write_pending = write_request && !write_ack_seen;
+  assign frame_write = {frame_address, ring_in, frame_data};
+
+  // WRITE QUEUE
+  // After a core reset the held write's handshake takes most of a frame to finish, so a write that
+  // arrives meanwhile waits in a second register. Only a write that arrives while the core is in
+  // reset and one is already held is dropped.
+  lmr_sync u_core_ready_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_ready)
+  );
+
+  assign held_busy = write_request || write_ack_seen;
+  assign take_waiting = waiting && !held_busy;
+  assign take_frame = write_complete && !held_busy && !waiting;
+  assign keep_frame = write_complete && !take_frame && (!waiting || take_waiting) && core_ready;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      waiting <= 1'b0;
+    end else if (keep_frame) begin
+      waiting <= 1'b1;
+    end else if (take_waiting) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (keep_frame) begin
+      waiting_write <= frame_write;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (take_frame) begin
+      {write_address, write_data} <= frame_write;
+    end else if (take_waiting) begin
+      {write_address, write_data} <= waiting_write;
+    end
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       write_request <= 1'b0;
-    end else if (write_complete) begin
+    end else if (take_frame || take_waiting) begin
       write_request <= 1'b1;
     end else if (write_ack_seen) begin
       write_request <= 1'b0;

@@ -71,6 +71,8 @@ module lmr_top_ctrl (
   logic         drain_pending;
   logic         table_valid;
   logic         bist_ready;
+  logic [2:0]   part_release;
+  logic         parts_running;
   logic [31:0]  event_count;
   logic [15:0]  zero_count;
   logic [15:0]  outside_count;
@@ -117,13 +119,26 @@ module lmr_top_ctrl (
     end
   end
 
+  // A released partition leaves reset three edges after part_reset falls, one here and two in its
+  // own synchronizer. A drain start, drain credit or march sent before then is lost, so both wait
+  // until every partition has been out of reset for that long.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_release <= '0;
+    end else begin
+      part_release <= {part_release[1:0], part_reset != '0};
+    end
+  end
+
+  assign parts_running = (part_reset == '0) && (part_release == '0);
+
   // BIST
   // The command stops the intake and the broadcast in the cycle it arrives, because a partition
   // starts its march as soon as its own drain beats are out and would keep any later descriptor
   // until the march ends. The next cycle flushes the descriptor pipeline, and the march starts once
   // the drain is over, with the FIFO discarded in the same cycle.
   assign flush = bist_state == BIST_FLUSH;
-  assign bist_ready = !drain_active && (part_reset == '0) && (path_held == '0) && !second_beat && fifo_quiet
+  assign bist_ready = !drain_active && parts_running && (path_held == '0) && !second_beat && fifo_quiet
                       && !table_write_pending;
   assign bist_start = (bist_state == BIST_WAIT) && bist_ready;
   assign fifo_clear = bist_start;
@@ -173,7 +188,7 @@ module lmr_top_ctrl (
 
   // DRAIN
   // A drain starts between descriptors, never during BIST or while a partition is held in reset.
-  assign drain_go = drain_pending && (bist_state == BIST_IDLE) && (part_reset == '0) && !second_beat;
+  assign drain_go = drain_pending && (bist_state == BIST_IDLE) && parts_running && !second_beat;
 
   // BROADCAST
   // Beat 1 of a descriptor whose beat 0 has left goes out regardless.

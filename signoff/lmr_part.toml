@@ -104,9 +104,11 @@ from = ["part_id"]
 reason = "tied at the top to the instance number and never changes"
 
 [[crossing]]
-scheme = "static"
-from = ["parity"]
-reason = "registered copy of part_id, constant after reset, read by the ring station as its ID offset"
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+to = ["u_station.u_core_ready_sync*"]
+modes = ["func", "bist"]
+reason = "the core reset clears the ring station's two-flop copy of it, which ring_clk releases two edges after the core"
 
 [[crossing]]
 scheme = "synchroniser"

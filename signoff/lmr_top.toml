@@ -68,6 +68,46 @@ lef = "$part/lmr_part.lef"
 gds = "$part/6_final.gds"
 lib = { slow = "$part/lmr_part_slow.lib", typical = "$part/lmr_part_typ.lib", fast = "$part/lmr_part_fast.lib" }
 
+# POWER
+# The chip feeds the TopMetal2 straps only at their west and east ends, so the
+# static IR drop is taken from feed points 2 um inside each end of every strap:
+# VDD straps at y = 29.34 + 60k um and VSS straps at y = 21.34 + 60k um.
+[power]
+sources.VDD = [
+  ["TopMetal2", 13.52, 29.34], ["TopMetal2", 8251.12, 29.34], ["TopMetal2", 13.52, 89.34], ["TopMetal2", 8251.12, 89.34],
+  ["TopMetal2", 13.52, 149.34], ["TopMetal2", 8251.12, 149.34], ["TopMetal2", 13.52, 209.34], ["TopMetal2", 8251.12, 209.34],
+  ["TopMetal2", 13.52, 269.34], ["TopMetal2", 8251.12, 269.34], ["TopMetal2", 13.52, 329.34], ["TopMetal2", 8251.12, 329.34],
+  ["TopMetal2", 13.52, 389.34], ["TopMetal2", 8251.12, 389.34], ["TopMetal2", 13.52, 449.34], ["TopMetal2", 8251.12, 449.34],
+  ["TopMetal2", 13.52, 509.34], ["TopMetal2", 8251.12, 509.34], ["TopMetal2", 13.52, 569.34], ["TopMetal2", 8251.12, 569.34],
+  ["TopMetal2", 13.52, 629.34], ["TopMetal2", 8251.12, 629.34], ["TopMetal2", 13.52, 689.34], ["TopMetal2", 8251.12, 689.34],
+  ["TopMetal2", 13.52, 749.34], ["TopMetal2", 8251.12, 749.34], ["TopMetal2", 13.52, 809.34], ["TopMetal2", 8251.12, 809.34],
+  ["TopMetal2", 13.52, 869.34], ["TopMetal2", 8251.12, 869.34], ["TopMetal2", 13.52, 929.34], ["TopMetal2", 8251.12, 929.34],
+  ["TopMetal2", 13.52, 989.34], ["TopMetal2", 8251.12, 989.34], ["TopMetal2", 13.52, 1049.34], ["TopMetal2", 8251.12, 1049.34],
+  ["TopMetal2", 13.52, 1109.34], ["TopMetal2", 8251.12, 1109.34], ["TopMetal2", 13.52, 1169.34], ["TopMetal2", 8251.12, 1169.34],
+  ["TopMetal2", 13.52, 1229.34], ["TopMetal2", 8251.12, 1229.34], ["TopMetal2", 13.52, 1289.34], ["TopMetal2", 8251.12, 1289.34],
+  ["TopMetal2", 13.52, 1349.34], ["TopMetal2", 8251.12, 1349.34], ["TopMetal2", 13.52, 1409.34], ["TopMetal2", 8251.12, 1409.34],
+  ["TopMetal2", 13.52, 1469.34], ["TopMetal2", 8251.12, 1469.34], ["TopMetal2", 13.52, 1529.34], ["TopMetal2", 8251.12, 1529.34],
+  ["TopMetal2", 13.52, 1589.34], ["TopMetal2", 8251.12, 1589.34], ["TopMetal2", 13.52, 1649.34], ["TopMetal2", 8251.12, 1649.34],
+  ["TopMetal2", 13.52, 1709.34], ["TopMetal2", 8251.12, 1709.34],
+]
+sources.VSS = [
+  ["TopMetal2", 13.52, 21.34], ["TopMetal2", 8251.12, 21.34], ["TopMetal2", 13.52, 81.34], ["TopMetal2", 8251.12, 81.34],
+  ["TopMetal2", 13.52, 141.34], ["TopMetal2", 8251.12, 141.34], ["TopMetal2", 13.52, 201.34], ["TopMetal2", 8251.12, 201.34],
+  ["TopMetal2", 13.52, 261.34], ["TopMetal2", 8251.12, 261.34], ["TopMetal2", 13.52, 321.34], ["TopMetal2", 8251.12, 321.34],
+  ["TopMetal2", 13.52, 381.34], ["TopMetal2", 8251.12, 381.34], ["TopMetal2", 13.52, 441.34], ["TopMetal2", 8251.12, 441.34],
+  ["TopMetal2", 13.52, 501.34], ["TopMetal2", 8251.12, 501.34], ["TopMetal2", 13.52, 561.34], ["TopMetal2", 8251.12, 561.34],
+  ["TopMetal2", 13.52, 621.34], ["TopMetal2", 8251.12, 621.34], ["TopMetal2", 13.52, 681.34], ["TopMetal2", 8251.12, 681.34],
+  ["TopMetal2", 13.52, 741.34], ["TopMetal2", 8251.12, 741.34], ["TopMetal2", 13.52, 801.34], ["TopMetal2", 8251.12, 801.34],
+  ["TopMetal2", 13.52, 861.34], ["TopMetal2", 8251.12, 861.34], ["TopMetal2", 13.52, 921.34], ["TopMetal2", 8251.12, 921.34],
+  ["TopMetal2", 13.52, 981.34], ["TopMetal2", 8251.12, 981.34], ["TopMetal2", 13.52, 1041.34], ["TopMetal2", 8251.12, 1041.34],
+  ["TopMetal2", 13.52, 1101.34], ["TopMetal2", 8251.12, 1101.34], ["TopMetal2", 13.52, 1161.34], ["TopMetal2", 8251.12, 1161.34],
+  ["TopMetal2", 13.52, 1221.34], ["TopMetal2", 8251.12, 1221.34], ["TopMetal2", 13.52, 1281.34], ["TopMetal2", 8251.12, 1281.34],
+  ["TopMetal2", 13.52, 1341.34], ["TopMetal2", 8251.12, 1341.34], ["TopMetal2", 13.52, 1401.34], ["TopMetal2", 8251.12, 1401.34],
+  ["TopMetal2", 13.52, 1461.34], ["TopMetal2", 8251.12, 1461.34], ["TopMetal2", 13.52, 1521.34], ["TopMetal2", 8251.12, 1521.34],
+  ["TopMetal2", 13.52, 1581.34], ["TopMetal2", 8251.12, 1581.34], ["TopMetal2", 13.52, 1641.34], ["TopMetal2", 8251.12, 1641.34],
+  ["TopMetal2", 13.52, 1701.34], ["TopMetal2", 8251.12, 1701.34],
+]
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
@@ -99,6 +139,13 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode passes both reset ports straight to the flops, so the tester controls reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+to = ["u_station.u_core_ready_sync*"]
+modes = ["func", "bist"]
+reason = "the core reset clears the ring station's two-flop copy of it, which ring_clk releases two edges after the core"
 
 [[crossing]]
 scheme = "synchroniser"
