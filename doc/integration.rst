@@ -214,9 +214,9 @@ release and the clocks.
   alone and a ring reset alone do.
 * At power-up we hold both low with both clocks running for at least their
   minimums and release them in either order.
-* After ``rst_n`` rises, ``evt_ready`` stays low for up to four cycles, and
-  each partition clears its banks (1024 cycles plus a few) before it takes
-  work. Events then wait in the FIFO until the host sets
+* ``evt_ready`` stays low until at most the fourth rising ``clk`` edge after
+  ``rst_n`` rises, and each partition clears its banks (1024 cycles plus a
+  few) before it takes work. Events then wait in the FIFO until the host sets
   ``COMMAND.TABLE_VALID``.
 * After ``ring_rst_n`` rises, a station takes frames from the third
   ``ring_clk`` edge on. The host sends idle bytes while ``ring_rst_n`` is low

@@ -66,7 +66,7 @@ Top ports
      - in
      - 1
      -
-     - ring clock, 25 MHz
+     - ring clock, 25 MHz; it may stop between frames
    * - ``ring_rst_n``
      - in
      - 1
@@ -110,7 +110,8 @@ and ``evt_ready`` low, ``evt_data`` holds. ``drn_valid``, ``drn_data`` and
 time. ``drn_valid`` and ``evt_ready`` are low while ``rst_n`` is low.
 
 ``evt_ready`` is low while the FIFO holds 512 events, during a core reset
-and for up to four cycles after it, and from the arrival of a BIST command
+and until at most the fourth rising ``clk`` edge after ``rst_n`` rises, and
+from the arrival of a BIST command
 in the core until the BIST run ends.
 
 Scan entry and return to function
@@ -276,7 +277,8 @@ idle bytes return as 0x00.
 
 A write reaches a core register within 8 ``ring_clk`` cycles of byte 5.
 Readable core registers are copied into the ring domain continuously, so a
-read returns a value at most 16 ``ring_clk`` cycles old. A read sent 24
+read returns a value at most 16 ``ring_clk`` cycles older than the edge at
+which the station takes the read's address byte. A read sent 24
 cycles or more after the end of a write to the same station returns the
 written value. A command shows in ``STATUS`` (``DRAIN_BUSY``,
 ``BIST_BUSY`` or ``TABLE_VALID`` set) from the ``clk`` cycle after it
@@ -285,7 +287,7 @@ command shows it. A host that sends its first ``STATUS`` read 32 cycles
 after the end of a command, as the ring sequences do, keeps 8 cycles of
 margin. Addresses not listed read as zero and ignore writes, and bits that
 a register's row does not list read as zero, in ``STATUS`` as in every
-other register.
+other register. Registers of access W read as zero.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -311,7 +313,9 @@ Top registers (hop 0)
    * - 0x02
      - ``COMMAND``
      - W
-     - 0 ``DRAIN``, 1 ``BIST``, 2 ``TABLE_VALID``; a one starts the action
+     - 0 ``DRAIN``, 1 ``BIST``, 2 ``TABLE_VALID``; a one starts the action;
+       bits set together all act, BIST first, so a ``DRAIN`` written with it
+       streams the empty image and a ``TABLE_VALID`` written with it is lost
      -
    * - 0x03
      - ``STATUS``
@@ -390,7 +394,7 @@ Partition registers (hops 1 to 4)
      - R
      - 0 ``DRAIN_BUSY``, 1 ``BIST_BUSY``, 2 ``BIST_DONE``, 6:3 ``PASS_BANK``
        per bank, 7 ``CLEAR_BUSY``
-     - 0
+     - 0x80 (``CLEAR_BUSY`` until the clear pass ends)
    * - 0x0A
      - ``EVENT_COUNT``
      - R
@@ -426,7 +430,10 @@ Where requests meet
        core, events already broadcast finish, events in the FIFO or in the
        descriptor pipeline are discarded and counted, the image and FIFO
        are empty afterwards, and the table is invalid until
-       ``COMMAND.TABLE_VALID``
+       ``COMMAND.TABLE_VALID``; ``TABLE_DATA`` and ``COMMAND.TABLE_VALID``
+       written between the command's arrival at the top and the end of the
+       top's run are lost (``TABLE_ADDR`` still counts), so the host loads
+       the table after ``BIST_DONE``
    * - BIST against a drain
      - a partition starts its march only after it has sent its last drain
        beat, and the top delivers every beat it holds, so the drained image
@@ -436,7 +443,8 @@ Where requests meet
      - ignored
    * - ``PART_RESET`` against a drain or BIST
      - applied only when no drain runs and the top's own BIST does not
-       run; a drain or BIST command waits while a partition is held in
+       run (a drain or BIST that waits for a partition held in reset does
+       not run); a drain or BIST command waits while a partition is held in
        reset; the top cannot see a partition's march, so a partition reset
        that lands during it ends that march, the partition's ``BIST_DONE``
        stays low, and it clears its banks and returns its credits as after
@@ -446,11 +454,22 @@ Where requests meet
        cleared by the clear pass; a drain stream in progress ends without
        ``drn_last``; a ring write not yet taken by the core is taken after
        the reset; each station holds one such write, and a further write to
-       the same station during the reset is dropped
+       the same station is dropped if its byte 5 comes before the second
+       ``ring_clk`` edge after the core leaves reset (the second ``clk`` edge
+       after ``rst_n`` rises); later writes are taken; reads keep the
+       16-cycle rule through the reset, and while it lasts registers show
+       their reset values
    * - BIST addressed to one partition alone
      - starts once that partition is idle; under a steady event backlog it
        waits, so the host stops the events first (a broadcast BIST stops
        them itself)
+   * - BIST addressed to the top alone
+     - the top's three macros march, with the top's entry and exit (events
+       in the FIFO and the descriptor pipeline discarded and counted, the
+       table invalid); the partitions and the image are untouched
+   * - ``KER_A``, ``KER_B`` or ``THRESHOLD`` write against events
+     - each event uses one value of each register, and a write takes effect
+       from one event on, in event order
    * - ring reset alone
      - frames in flight are lost; a write already taken by the core is
        completed, one not yet taken is lost; the core and the image are
@@ -458,4 +477,6 @@ Where requests meet
        taken after the reset reaches the station, a few cycles of each clock
    * - partition held in reset
      - the broadcast stalls; on release the partition clears its banks and
-       returns its credits, so its voxels restart from zero
+       returns its credits, so its voxels restart from zero; reads keep the
+       16-cycle rule through the reset, and while it lasts registers show
+       their reset values

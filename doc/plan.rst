@@ -106,10 +106,12 @@ the image spans -0.5 to 31.5 on each axis.
      - z
      - Q7.3 voxels
    * - 31:30
-     - reserved, written as read
+     - reserved, ignored
      -
 
 After a core reset and after memory BIST the table is marked invalid.
+A core reset leaves the entries undefined, so the host loads the table
+again before it sets ``COMMAND.TABLE_VALID``.
 Events then stay in the FIFO until the host sets the table-valid flag
 (``COMMAND.TABLE_VALID``, see the interface specification).
 
@@ -142,7 +144,7 @@ pass by ``KINV = 39797``, which is ``round(2^16 / K)``::
     r1 = (pass(|dx| * 64, |dy| * 64) * KINV) >> 16
     L  = (pass(r1, |dz| * 64) * KINV) >> 16
 
-``L`` is UQ8.9 voxels (17 bits, at most 113,400 LSB for the longest
+``L`` is UQ8.9 voxels (17 bits, at most 113,401 LSB for the longest
 possible line). Every intermediate value fits in 19 bits unsigned.
 
 Unit vector
@@ -155,7 +157,8 @@ normalized: ``n`` is the shift that puts ``Ln = L << n`` in
     R   = floor(2^33 / Ln)                # 17 or 18 bits, 2^16 < R <= 2^17
     u_c = (d_c * R) >>> (13 - n)          # for c in x, y, z
 
-``u`` is Q1.14 (16 bits). Its length is 1 to within a few LSB.
+``u`` is Q1.14 (16 bits). Its length lies within 0.2% of 1 for lines of 8
+voxels or more.
 
 Most-likely point
 ~~~~~~~~~~~~~~~~~
@@ -390,8 +393,9 @@ macros are read on port A and written on port B, as in function, and the
 crystal table through its only port. A broadcast write of ``COMMAND.BIST``
 on the ring starts all 19 macros.
 
-On BIST entry each level stops taking new work and waits until its
-pipelines are idle and no drain is in progress. The top stops the broadcast
+On BIST entry the top stops taking new work and waits until its pipelines
+are idle and no drain is in progress. A partition keeps taking descriptors
+and starts its march once it is idle and no drain is in progress. The top stops the broadcast
 as soon as the command reaches its core, which is before any partition sees
 it, because the top's station is the first on the ring. It then discards
 the events still in its FIFO and in its descriptor pipeline (counted in
@@ -415,8 +419,10 @@ cycle, so a frame appears at ``ring_out`` six cycles after it enters. The
 frame format and the register map are in the interface specification.
 
 Writes that reach core registers cross into ``clk`` through a four-phase
-request and acknowledge handshake with held data. Status crosses back the
-same way, refreshed continuously.
+request and acknowledge handshake with held data. A station assembles each
+frame in registers of its own, and a write that finds the handshake still
+busy after a core reset waits in a second register until it is free. Status
+crosses back the same way, refreshed continuously.
 
 Clocks, resets and modes
 ------------------------
