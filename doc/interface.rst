@@ -453,10 +453,13 @@ Where requests meet
      - FIFO empty, table invalid, counters and registers at reset, image
        cleared by the clear pass; a drain stream in progress ends without
        ``drn_last``; a ring write not yet taken by the core is taken after
-       the reset; each station holds one such write, and a further write to
-       the same station is dropped if its byte 5 comes before the second
-       ``ring_clk`` edge after the core leaves reset (the second ``clk`` edge
-       after ``rst_n`` rises); later writes are taken; reads keep the
+       the reset; each station holds one such write (a write counts as not
+       yet taken until the core's acknowledge reaches the station, at most
+       three ``ring_clk`` cycles after the core takes it), and a further
+       write to the same station is dropped if the station takes its byte 5
+       at or before the second rising ``ring_clk`` edge after the core leaves
+       reset (the second rising ``clk`` edge after ``rst_n`` rises); later
+       writes are taken; reads keep the
        16-cycle rule through the reset, and while it lasts registers show
        their reset values
    * - BIST addressed to one partition alone

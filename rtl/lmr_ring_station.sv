@@ -128,8 +128,8 @@ module lmr_ring_station #(
 
   // WRITE QUEUE
   // After a core reset the held write's handshake takes most of a frame to finish, so a write that
-  // arrives meanwhile waits in a second register. Only a write that arrives while the core is in
-  // reset and one is already held is dropped.
+  // arrives meanwhile waits in a second register. During the reset the station keeps only one write
+  // that the core has not acknowledged, and drops any further one.
   lmr_sync u_core_ready_sync (
     .clk   (ring_clk),
     .rst_n (rst_n),
@@ -140,7 +140,8 @@ module lmr_ring_station #(
   assign held_busy = write_request || write_ack_seen;
   assign take_waiting = waiting && !held_busy;
   assign take_frame = write_complete && !held_busy && !waiting;
-  assign keep_frame = write_complete && !take_frame && (!waiting || take_waiting) && core_ready;
+  assign keep_frame = write_complete && !take_frame
+                      && (core_ready ? (!waiting || take_waiting) : (!waiting && (!write_request || write_ack_seen)));
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

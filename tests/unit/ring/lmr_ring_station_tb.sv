@@ -5,6 +5,7 @@ module lmr_ring_station_tb;
 
   localparam int STATIONS = 3;
   localparam real RING_PERIOD = 40.0;
+  localparam real SNAPSHOT_LIMIT = 10.0;   // ring cycles from a ring reset to its first status copy
 
   typedef struct {
     logic [7:0] bytes [6];
@@ -16,7 +17,8 @@ module lmr_ring_station_tb;
     logic [31:0] data;
     real         header_time;  // header sampled at this station
     real         byte5_time;   // byte 5 sampled at this station
-    bit          refusable;
+    int          ready_edges;   // ring_clk edges since the station's core left reset, 0 in reset
+    real         reset_start;   // the last core reset of this station that began before byte 5
   } write_t;
 
   // CLOCKS
@@ -55,8 +57,9 @@ module lmr_ring_station_tb;
   int                  ring_hold = 1;
   int                  core_hold [STATIONS] = '{1, 1, 1};
   real                 ring_reset_times [$];
+  real                 ring_release_times [$];
   real                 core_assert_times [STATIONS][4096];
-  real                 core_release_times [STATIONS][4096];   // 1e30 while the reset lasts
+  real                 core_ready_times [STATIONS][4096];   // the station's rst_n rises, 1e30 before
   int                  core_count [STATIONS] = '{0, 0, 0};
   int                  ring_resets = 0;
   int                  core_resets = 0;
@@ -73,14 +76,17 @@ module lmr_ring_station_tb;
     @(posedge ring_clk);
     #1;
     ring_hold--;
-    if (ring_hold == 0) ring_rst_raw = 1'b1;
+    if (ring_hold == 0) begin
+      ring_rst_raw = 1'b1;
+      ring_release_times.push_back($realtime);
+    end
   endtask
 
   task automatic core_reset(int s, real delay, real length);
     #(delay);
     if (core_hold[s] == 0) begin
       core_assert_times[s][core_count[s]] = $realtime;
-      core_release_times[s][core_count[s]] = 1.0e30;
+      core_ready_times[s][core_count[s]] = 1.0e30;
       core_count[s]++;
       core_resets++;
     end
@@ -88,10 +94,7 @@ module lmr_ring_station_tb;
     core_rst_raw[s] = 1'b0;
     #(length);
     core_hold[s]--;
-    if (core_hold[s] == 0) begin
-      core_rst_raw[s] = 1'b1;
-      core_release_times[s][core_count[s] - 1] = $realtime;
-    end
+    if (core_hold[s] == 0) core_rst_raw[s] = 1'b1;
   endtask
 
   // Background resets, mostly at the minimum lengths of 80 ns and 20 ns.
@@ -101,6 +104,7 @@ module lmr_ring_station_tb;
     #1;
     ring_hold = 0;
     ring_rst_raw = 1'b1;
+    ring_release_times.push_back($realtime);
     for (int s = 0; s < STATIONS; s++) begin
       core_hold[s] = 0;
       core_rst_raw[s] = 1'b1;
@@ -169,6 +173,13 @@ module lmr_ring_station_tb;
     );
 
     assign core_rst_n[s] = u_core_reset.rst_sync_n;
+
+    // The station leaves reset two clk edges after the raw release, which may close several resets.
+    always @(posedge u_core_reset.rst_sync_n) begin
+      for (int i = 0; i < core_count[s]; i++) begin
+        if (core_ready_times[s][i] > $realtime) core_ready_times[s][i] = $realtime;
+      end
+    end
   end
 
   assign ring_rst_n = g_level[0].u_ring_reset.rst_sync_n;
@@ -185,6 +196,15 @@ module lmr_ring_station_tb;
     if (errors <= 20) $display("ERROR %0t: %s", $realtime, message);
   endfunction
 
+  function automatic real cycles_since_ring_release(real t);
+    real since;
+    since = 1.0e30;
+    foreach (ring_release_times[i]) begin
+      if (ring_release_times[i] <= t) since = (t - ring_release_times[i]) / RING_PERIOD;
+    end
+    return since;
+  endfunction
+
   function automatic bit ring_reset_between(real t1, real t2, output real first);
     foreach (ring_reset_times[i]) begin
       if (ring_reset_times[i] > t1 && ring_reset_times[i] <= t2) begin
@@ -195,23 +215,16 @@ module lmr_ring_station_tb;
     return 1'b0;
   endfunction
 
-  // Whether a core reset of station s overlaps [t1, t2], and when the last of them ended.
-  function automatic bit core_reset_between(int s, real t1, real t2, output real released, output bit active);
-    bit  found;
+  // A write is due 8 ring cycles after byte 5. A core reset of its station that begins before then
+  // holds it, and the count starts again when the station's rst_n rises. The start is 1e30 while that
+  // reset lasts.
+  function automatic real latency_start(int s, real byte5_time);
     real start;
-    real stop;
-    found = 1'b0;
-    active = 1'b0;
+    start = byte5_time;
     for (int i = 0; i < core_count[s]; i++) begin
-      start = core_assert_times[s][i];
-      stop = core_release_times[s][i];
-      if (start <= t2 && stop >= t1) begin
-        found = 1'b1;
-        released = stop;
-        active = (stop > $realtime);
-      end
+      if (core_assert_times[s][i] < start + 8 * RING_PERIOD && core_ready_times[s][i] > start) start = core_ready_times[s][i];
     end
-    return found;
+    return start;
   endfunction
 
   // HOST
@@ -283,6 +296,8 @@ module lmr_ring_station_tb;
   int  reads_id = 0;
   int  reads_status = 0;
   int  reads_zero = 0;
+  int  reads_before_snapshot = 0;
+  real latest_before_snapshot = 0.0;
   real worst_age = 0.0;
   real worst_age_lookup = 0.0;
   logic [7:0] received [6];
@@ -329,6 +344,7 @@ module lmr_ring_station_tb;
       logic [23:0] cycles_lookup;
       real         age;
       real         lookup_age;
+      real         since_reset;
       address = expected.bytes[1];
       if (address == 0) begin
         reads_id++;
@@ -340,12 +356,19 @@ module lmr_ring_station_tb;
         cycles_lookup = 24'(count_at_edge[out_edge - 4]) - returned[23:0];
         age = cycles_out * clk_half * 2.0 / RING_PERIOD;
         lookup_age = cycles_lookup * clk_half * 2.0 / RING_PERIOD;
+        since_reset = cycles_since_ring_release(edge_time[out_edge - 4]);
         reads_status++;
         value = returned;
-        if (returned[31:24] != {4'(hop), 4'(word)}) fail($sformatf("status read %h from station %0d word %0d", returned, hop, word));
-        if (age > 16.0 || age < 0.0) fail($sformatf("status value %.2f ring cycles old", age));
-        if (age > worst_age) worst_age = age;
-        if (lookup_age > worst_age_lookup) worst_age_lookup = lookup_age;
+        if (returned == 32'd0 && since_reset <= SNAPSHOT_LIMIT) begin
+          // Reads return zero after a ring reset until the first status copy lands.
+          reads_before_snapshot++;
+          if (since_reset > latest_before_snapshot) latest_before_snapshot = since_reset;
+        end else begin
+          if (returned[31:24] != {4'(hop), 4'(word)}) fail($sformatf("status read %h from station %0d word %0d", returned, hop, word));
+          if (age > 16.0 || age < 0.0) fail($sformatf("status value %.2f ring cycles old", age));
+          if (age > worst_age) worst_age = age;
+          if (lookup_age > worst_age_lookup) worst_age_lookup = lookup_age;
+        end
       end else begin
         reads_zero++;
         value = 32'd0;
@@ -368,10 +391,12 @@ module lmr_ring_station_tb;
     return write_log[pending_list[s][pending_head[s]]];
   endfunction
   real    last_delivery [STATIONS] = '{-1.0e30, -1.0e30, -1.0e30};
+  int     ready_edges [STATIONS] = '{0, 0, 0};
   int     writes_received = 0;
   int     writes_delivered = 0;
   int     lost_to_ring_reset = 0;
   int     refused = 0;
+  int     latest_refused_edge = -1;
   real    worst_latency = 0.0;
   real    worst_after_core_reset = 0.0;
 
@@ -379,6 +404,7 @@ module lmr_ring_station_tb;
     ring_edge = ring_edge + 1;
     edge_time[ring_edge] = $realtime;
     count_at_edge[ring_edge] = clk_count;
+    for (int s = 0; s < STATIONS; s++) ready_edges[s] = core_rst_n[s] ? ready_edges[s] + 1 : 0;
     if (ring_rst_n) begin
       for (int s = 0; s < STATIONS; s++) begin
         for (int i = 0; i < writes_in_flight.size(); i++) record_write(s, writes_in_flight[i]);
@@ -389,8 +415,6 @@ module lmr_ring_station_tb;
   end
 
   task automatic record_write(int s, frame_t frame);
-    real    released;
-    bit     active;
     real    first;
     write_t write;
     if (frame.header_edge + 5 + s != ring_edge || !(frame.bytes[0][5] || frame.bytes[0][4:0] == 5'(s))) return;
@@ -399,8 +423,8 @@ module lmr_ring_station_tb;
     write.data = {frame.bytes[5], frame.bytes[4], frame.bytes[3], frame.bytes[2]};
     write.header_time = edge_time[frame.header_edge + s];
     write.byte5_time = $realtime;
-    write.refusable = core_reset_between(s, write.header_time - 20 * RING_PERIOD, write.header_time + RING_PERIOD, released, active)
-                      && (pending_size(s) > 0 || last_delivery[s] > write.header_time - 2 * RING_PERIOD);
+    write.ready_edges = ready_edges[s];
+    write.reset_start = (core_count[s] > 0) ? core_assert_times[s][core_count[s] - 1] : 1.0e30;
     write_log.push_back(write);
     pending_list[s][pending_tail[s]] = write_log.size() - 1;
     pending_tail[s]++;
@@ -425,14 +449,25 @@ module lmr_ring_station_tb;
     end
   endtask
 
-  // A write at the front that was not delivered in time is allowed to be missing only after a ring
-  // reset or when refused behind a write held by a core reset.
+  // A core reset may drop a write only behind one that the station still counted as not taken when
+  // the reset began, and only if its byte 5 comes by the second ring_clk edge after the station's
+  // rst_n rises. The station counts a write as not taken until the acknowledge reaches it, at most
+  // three ring_clk cycles after cfg_valid. Writes are delivered in order and never in a reset, so the
+  // earlier write counted as held through the reset if the last delivery came after that point.
+  function automatic bit refusable(int s, write_t write);
+    return write.ready_edges <= 2 && last_delivery[s] > write.reset_start - 3.0 * RING_PERIOD;
+  endfunction
+
+  function automatic void count_refusal(write_t write);
+    refused++;
+    if (write.ready_edges > latest_refused_edge) latest_refused_edge = write.ready_edges;
+  endfunction
+
+  // A write still missing 16 ring cycles after its latency start is lost, unless a ring reset or a
+  // refusal excuses it. A late delivery is failed when it comes.
   task automatic expire(int s);
     write_t write;
     real    first;
-    real    released;
-    bit     active;
-    real    deadline;
     while (pending_size(s) > 0) begin
       write = pending_front(s);
       if (ring_reset_between(write.byte5_time, $realtime, first)) begin
@@ -441,15 +476,9 @@ module lmr_ring_station_tb;
         pending_head[s]++;
         continue;
       end
-      if (core_reset_between(s, write.byte5_time, $realtime, released, active)) begin
-        if (active) return;
-        deadline = released + 8 * RING_PERIOD;
-      end else begin
-        deadline = write.byte5_time + 8 * RING_PERIOD;
-      end
-      if ($realtime < deadline) return;
-      if (write.refusable) begin
-        refused++;
+      if ($realtime < latency_start(s, write.byte5_time) + 16 * RING_PERIOD) return;
+      if (refusable(s, write)) begin
+        count_refusal(write);
         pending_head[s]++;
         continue;
       end
@@ -471,8 +500,8 @@ module lmr_ring_station_tb;
   task automatic deliver(int s);
     bit     matched;
     real    first;
-    real    released;
-    bit     active;
+    real    start;
+    real    latency;
     write_t write;
     matched = 1'b0;
     if (valid_before[s]) fail("cfg_valid longer than one cycle");
@@ -485,15 +514,15 @@ module lmr_ring_station_tb;
         writes_delivered++;
         last_delivery[s] = $realtime;
         if (ring_reset_between(write.byte5_time, $realtime, first) && $realtime > first + RING_PERIOD) fail("write delivered after the ring reset that lost it");
-        if (core_reset_between(s, write.byte5_time, $realtime, released, active)) begin
-          if ($realtime - released > RING_PERIOD * worst_after_core_reset) worst_after_core_reset = ($realtime - released) / RING_PERIOD;
-        end else if ($realtime - write.byte5_time > RING_PERIOD * worst_latency) begin
-          worst_latency = ($realtime - write.byte5_time) / RING_PERIOD;
-        end
-      end else if (write.refusable) begin
-        refused++;
+        start = latency_start(s, write.byte5_time);
+        latency = ($realtime - start) / RING_PERIOD;
+        if (start > write.byte5_time && latency > worst_after_core_reset) worst_after_core_reset = latency;
+        if (start == write.byte5_time && latency > worst_latency) worst_latency = latency;
+        if (latency > 8.0) fail($sformatf("station %0d delivered write %h to %h %.2f ring cycles late", s, write.data, write.address, latency));
       end else if (ring_reset_between(write.byte5_time, $realtime, first)) begin
         lost_to_ring_reset++;
+      end else if (refusable(s, write)) begin
+        count_refusal(write);
       end else begin
         fail($sformatf("station %0d skipped write %h to %h", s, write.data, write.address));
       end
@@ -502,19 +531,18 @@ module lmr_ring_station_tb;
   endtask
 
   // INVARIANTS
-  // A write is completed only with the handshake idle, which the refusal rule relies on, and no more
-  // writes are excused as refused than the stations refused.
+  // The handshake registers are loaded only while the handshake is idle, and the test excuses no
+  // more writes than the stations dropped.
   int station_refusals = 0;
 
-  always @(posedge ring_clk) begin
-    if (g_level[0].u_station.position == 1 && g_level[0].u_station.write_accept && g_level[0].u_station.write_pending) station_refusals++;
-    if (g_level[1].u_station.position == 1 && g_level[1].u_station.write_accept && g_level[1].u_station.write_pending) station_refusals++;
-    if (g_level[2].u_station.position == 1 && g_level[2].u_station.write_accept && g_level[2].u_station.write_pending) station_refusals++;
-    if (g_level[0].u_station.write_complete && (g_level[0].u_station.write_request || g_level[0].u_station.write_ack_seen)) fail("station 0 completed a write into a busy handshake");
-    if (g_level[1].u_station.write_complete && (g_level[1].u_station.write_request || g_level[1].u_station.write_ack_seen)) fail("station 1 completed a write into a busy handshake");
-    if (g_level[2].u_station.write_complete && (g_level[2].u_station.write_request || g_level[2].u_station.write_ack_seen)) fail("station 2 completed a write into a busy handshake");
+  for (genvar s = 0; s < STATIONS; s++) begin : g_probe
+    always @(posedge ring_clk) begin
+      if (g_level[s].u_station.write_complete && !g_level[s].u_station.take_frame && !g_level[s].u_station.keep_frame) station_refusals++;
+      if ((g_level[s].u_station.take_frame || g_level[s].u_station.take_waiting) && (g_level[s].u_station.write_request || g_level[s].u_station.write_ack_seen)) begin
+        fail($sformatf("station %0d loaded a write into a busy handshake", s));
+      end
+    end
   end
-
 
   // END
   initial begin
@@ -526,10 +554,12 @@ module lmr_ring_station_tb;
     $display("frames sent %0d, checked at the end of the chain %0d", frames_sent, frames_checked);
     $display("reads checked: ID %0d, status %0d, unlisted %0d", reads_id, reads_status, reads_zero);
     $display("writes received %0d, delivered %0d, lost to ring reset %0d, refused behind a held write %0d (stations refused %0d)", writes_received, writes_delivered, lost_to_ring_reset, refused, station_refusals);
+    $display("latest refused byte 5 at ring_clk edge %0d after the core reset (0 in the reset)", latest_refused_edge);
     $display("ring resets %0d, core resets %0d", ring_resets, core_resets);
     if (refused > station_refusals) fail($sformatf("stations refused %0d writes, the test excused %0d", station_refusals, refused));
     $display("worst write latency %.2f ring cycles from byte 5, %.2f from the end of a core reset", worst_latency, worst_after_core_reset);
     $display("worst status age %.2f ring cycles at byte 5 out, %.2f at the lookup", worst_age, worst_age_lookup);
+    $display("status reads of zero before the first copy %0d, the latest %.2f ring cycles after a ring reset", reads_before_snapshot, latest_before_snapshot);
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL (%0d errors)", errors);
     $finish;
