@@ -531,10 +531,35 @@ def table_case(seed):
     return case
 
 
+def kernel_case(seed):
+    rng = random.Random(seed)
+    table = ring_of_crystals(rng, 12)
+    case = Case("kernel", table)
+    configs = [Config(ker_a=0x0c00, ker_b=0x0200, threshold=3), Config(ker_a=0x2e36, ker_b=0x0200, threshold=3),
+               Config(ker_a=0x0c00, ker_b=0x0310, threshold=3)]
+
+    # Every event must change the image under either write, so that the switch point shows.
+    events = []
+    while len(events) < 160:
+        event = kept_events(rng, table, range(12), configs[0], 1)[0]
+        images = []
+        for config in configs:
+            image = Image()
+            image.add(front_end(event, table, config)[1])
+            images.append(image.counts)
+        if any(images[0]) and images[1] != images[0] and images[2] != images[0]:
+            events.append(event)
+
+    # the same events before the writes, after a write of KER_A and after a write of KER_B
+    for config in configs:
+        case.add_set(config, events)
+    return case
+
+
 def write_cases(out):
     command = "python3 model/lmr_model.py cases --out %s" % out
     for case in (workload_case(11), collisions_case(), credits_case(12), resets_case(13), bist_case(14),
-                 table_case(15)):
+                 table_case(15), kernel_case(16)):
         case.write(out, command)
         codes = [r[1] for r in case.records]
         print("%-10s %5d records, %d sets, %d crystals, %d zero-length, %d outside" % (

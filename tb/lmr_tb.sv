@@ -135,8 +135,10 @@ module lmr_tb;
   // EVENT SOURCE
   int source_next;
   int source_end;
-  int source_mode;          // 0 idle, 1 every cycle, 2 random gaps
+  int source_mode;          // 0 idle, 1 every cycle, 2 random gaps, 3 one every source_gap cycles
   bit source_wrap;          // repeat the case's events
+  int source_gap;
+  longint source_due;
   int offered;
   int accepted_count;
   longint accepted_cycle [$];
@@ -150,6 +152,8 @@ module lmr_tb;
     source_end = 0;
     source_mode = 0;
     source_wrap = 0;
+    source_gap = 16;
+    source_due = 0;
     event_pending = 0;
     offered = 0;
     evt_offered_cycles = 0;
@@ -177,9 +181,11 @@ module lmr_tb;
         evt_blocked_cycles++;
     end
     if (!evt_valid || (event_pending && rst_n)) begin
-      if (source_mode != 0 && source_next < source_end && (source_mode == 1 || $urandom_range(0, 99) < 40)) begin
+      if (source_mode != 0 && source_next < source_end
+          && (source_mode == 1 || (source_mode == 3 ? cycle >= source_due : $urandom_range(0, 99) < 40))) begin
         offered = source_wrap ? source_next % record_count : source_next;
         source_next++;
+        source_due = cycle + source_gap;
         evt_valid = 1'b1;
         evt_data = events[offered];
       end else begin
@@ -393,7 +399,8 @@ module lmr_tb;
 
   // RESETS
 
-  task automatic core_reset(real length_ns);
+  // Leaves rst_n low; the caller raises it.
+  task automatic core_reset_start();
     rst_n = 0;
     powered = 1;
     reset_time = $realtime;
@@ -403,6 +410,10 @@ module lmr_tb;
     drain_expected = 0;
     drain_done = 0;
     drain_beats = 0;
+  endtask
+
+  task automatic core_reset(real length_ns);
+    core_reset_start();
     #(length_ns);
     rst_n = 1;
   endtask
@@ -424,10 +435,10 @@ module lmr_tb;
     drn_mode = 0;
   endtask
 
-  task automatic check_ids();
-    expect_reg(0, REG_ID, 32'hFFFFFFFF, TOP_ID, "top ID");
+  task automatic check_ids(string when = "");
+    expect_reg(0, REG_ID, 32'hFFFFFFFF, TOP_ID, {"top ID", when});
     for (int p = 0; p < 4; p++)
-      expect_reg(1 + p, REG_ID, 32'hFFFFFFFF, PART_ID_BASE + p, "partition ID");
+      expect_reg(1 + p, REG_ID, 32'hFFFFFFFF, PART_ID_BASE + p, {"partition ID", when});
   endtask
 
   `include "lmr_tb_tests.svh"

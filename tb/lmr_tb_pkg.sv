@@ -375,6 +375,65 @@ package lmr_tb_pkg;
       end
       restart_at(accepted.size());
     endfunction
+
+    // Events between two register writes use the alternate version and the others the case's own. The first
+    // write takes effect at an event in low1 to high1 and the second at one in low2 to high2.
+    function void check_switches(string label, string what, int low1, int high1, int low2, int high2,
+                                 output int first, output int second);
+      int start;
+      int best_first;
+      int best_second;
+      int best_mismatch;
+      start = base[0];
+      if (low1 < start)
+        low1 = start;
+      if (high2 > accepted.size())
+        high2 = accepted.size();
+      first = -1;
+      second = -1;
+      best_first = low1;
+      best_second = low2;
+      best_mismatch = VOXELS + 1;
+      for (int k1 = low1; k1 <= high1 && first < 0; k1++) begin
+        int k2;
+        int total;
+        k2 = (k1 > low2) ? k1 : low2;
+        clear_reference();
+        for (int e = start; e < accepted.size(); e++)
+          add_kernel(accepted[e] + ((e >= k1 && e < k2) ? alternate_offset : 0), 1, -1);
+        while (k2 <= high2 && first < 0) begin
+          total = mismatch[0] + mismatch[1] + mismatch[2] + mismatch[3];
+          if (total < best_mismatch) begin
+            best_mismatch = total;
+            best_first = k1;
+            best_second = k2;
+          end
+          if (total == 0) begin
+            first = k1;
+            second = k2;
+          end else if (k2 < accepted.size()) begin
+            add_kernel(accepted[k2], -1, -1);
+            add_kernel(accepted[k2] + alternate_offset, 1, -1);
+          end
+          k2++;
+        end
+      end
+
+      if (first < 0) begin
+        fail({$sformatf("%s: no switch of %s fits events %0d to %0d with the new value from an event in %0d to %0d",
+                        label, what, start, accepted.size() - 1, low1, high1),
+              $sformatf(" and the old again from one in %0d to %0d; nearest is %0d to %0d, %0d voxels differ", low2,
+                        high2, best_first, best_second, best_mismatch)});
+        clear_reference();
+        for (int e = start; e < accepted.size(); e++)
+          add_kernel(accepted[e] + ((e >= best_first && e < best_second) ? alternate_offset : 0), 1, -1);
+        show_mismatches(label, -1);
+      end else begin
+        $display("%s: events %0d to %0d match with the new %s in events %0d to %0d", label, start,
+                 accepted.size() - 1, what, first, second - 1);
+      end
+      restart_at(accepted.size());
+    endfunction
   endclass
 
 endpackage

@@ -1019,6 +1019,338 @@
                      (done_seen - real'(drain_first_cycle) * clk_period) / clk_period));
   endtask
 
+  // PARTITION RESET AGAINST A DRAIN
+
+  task automatic wait_part_reset(logic [3:0] expected, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(0, status);
+      if (status[21:18] == expected)
+        return;
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: STATUS.PART_RESET reads %x, expected %x", what, status[21:18], expected));
+        return;
+      end
+    end
+  endtask
+
+  // Events into the image, then one partition held in reset and a drain sent while it is held (idle_cycles
+  // below zero) or that many ring cycles after CONTROL = 0. The drain must hold every event in the other
+  // partitions and nothing in the released one.
+  task automatic drain_beside_release(int part, int idle_cycles, int events);
+    string label;
+    int prefix_end;
+    logic [31:0] status;
+    if (idle_cycles < 0)
+      label = $sformatf("drain sent while u_part%0d is held in reset", part);
+    else
+      label = $sformatf("drain sent %0d ring cycles after u_part%0d's release", idle_cycles, part);
+    source_start(source_next, source_next + events, 1);
+    wait_accepted(accepted_count + events, 10000);
+    wait_fifo_empty(20000);
+
+    reg_write(0, REG_CONTROL, 32'h1 << part);
+    wait_part_reset(4'h1 << part, label);
+    board.part_was_reset[part] = 1;
+    board.base[part] = accepted_count;
+    if (idle_cycles < 0) begin
+      start_drain(0);
+      repeat (64)
+        @(posedge ring_clk);
+      expect_reg(0, REG_STATUS, 32'h1, 32'h1, {label, ", DRAIN_BUSY"});
+      if (drain_beats != 0)
+        fail($sformatf("%s: %0d beats before the release", label, drain_beats));
+      reg_write(0, REG_CONTROL, 32'h0);
+    end else begin
+      reg_write(0, REG_CONTROL, 32'h0);
+      repeat (idle_cycles)
+        @(negedge ring_clk);
+      start_drain(0);
+    end
+    finish_drain(label, 20000, prefix_end);
+
+    // a stalled drain is cleared by a core reset, so that the next case starts clean
+    if (prefix_end < 0) begin
+      read_status(0, status);
+      $display("%s: STATUS %08x after the stall", label, status);
+      core_reset(20.0);
+      configure(0);
+      load_table();
+      reg_write(0, REG_COMMAND, COMMAND_TABLE_VALID);
+    end else if (prefix_end != accepted_count) begin
+      fail($sformatf("%s: the image holds events up to %0d of %0d accepted", label, prefix_end, accepted_count));
+    end
+    repeat (32)
+      @(posedge ring_clk);
+    expect_reg(0, REG_STATUS, 32'h3C0001, 32'h0, {label, ", STATUS after the drain"});
+  endtask
+
+  task automatic test_drain_release();
+    load_case("credits");
+    power_up();
+    configure(0);
+    load_table();
+    reg_write(0, REG_COMMAND, COMMAND_TABLE_VALID);
+    for (int part = 0; part < 4; part++)
+      drain_beside_release(part, -1, 60);
+    for (int part = 0; part < 4; part++)
+      drain_beside_release((part + 2) % 4, part, 60);
+
+    // A drain held through a core reset reaches the core as the partitions leave their reset, and drains
+    // the cleared image.
+    source_start(source_next, source_next + 60, 1);
+    wait_accepted(accepted_count + 60, 10000);
+    wait_fifo_empty(20000);
+    core_reset_start();
+    repeat (4)
+      @(posedge ring_clk);
+    start_drain(0);
+    #(0.01 * $urandom_range(200, 500) * clk_period);
+    rst_n = 1;
+    begin
+      int prefix_end;
+      finish_drain("drain held through a core reset", 40000, prefix_end);
+    end
+  endtask
+
+  // KERNEL REGISTERS UNDER TRAFFIC
+
+  // Writes one kernel register while paced events flow. Returns the window of events at which the write can
+  // take effect: events taken 512 cycles before its header have left the descriptor unit, and events taken
+  // after it has reached the core (8 ring cycles from byte 5) must use the new value.
+  task automatic timed_write(logic [7:0] address, logic [31:0] value, output int low, output int high);
+    longint write_cycle;
+    write_cycle = cycle;
+    low = board.base[0];
+    while (low < accepted_count && accepted_cycle[low] < write_cycle - 512)
+      low++;
+    reg_write(0, address, value);
+    repeat (8)
+      @(posedge ring_clk);
+    high = accepted_count;
+  endtask
+
+  // Each round writes the new value of KER_A or KER_B and later the old one back while events flow, then
+  // drains. The image must equal the events with the new value from some event k1 up to some event k2 and
+  // the old value elsewhere.
+  task automatic test_kernel_write();
+    int per_set;
+    int rounds;
+    int switched;
+    int unfit;
+    load_case("kernel");
+    per_set = record_count / set_count;
+
+    // A ring clock of exactly four clk periods would land every write on one of four slot phases.
+    if (ring_period == 4.0 * clk_period) begin
+      ring_period = 4.0 * clk_period * 1.0025;
+      $display("ring_clk moved to %0.3f ns", ring_period);
+    end
+    rounds = 20;
+    void'($value$plusargs("rounds=%d", rounds));
+    power_up();
+    configure(0);
+    load_table();
+    reg_write(0, REG_COMMAND, COMMAND_TABLE_VALID);
+    repeat (1200)
+      @(posedge clk);
+    switched = 0;
+    unfit = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      int set;
+      int first;
+      int low [2];
+      int high [2];
+      int switch_first;
+      int switch_second;
+      int field;
+      logic [7:0] address;
+      string name;
+      string label;
+      set = 1 + round % 2;
+      field = set - 1;
+      address = REG_KER_A + field;
+      name = (set == 1) ? "KER_A" : "KER_B";
+      first = (round * 32) % (per_set - 64);
+      label = $sformatf("kernel round %0d (%s %04x and back)", round, name, setup[8 + 3 * set + field]);
+      board.alternate_offset = set * per_set;
+
+      // one event per 17 cycles, so the FIFO stays empty and nearly every slot holds an event
+      source_gap = 17;
+      source_start(first, first + 64, 3);
+      repeat ($urandom_range(100, 300))
+        @(posedge clk);
+      timed_write(address, setup[8 + 3 * set + field], low[0], high[0]);
+      repeat ($urandom_range(300, 500))
+        @(posedge clk);
+      timed_write(address, setup[8 + field], low[1], high[1]);
+      wait_accepted(board.base[0] + 64, 5000);
+      wait_fifo_empty(20000);
+
+      drain_expected = 1;
+      drain_done = 0;
+      drain_beats = 0;
+      drn_mode = 0;
+      reg_write(0, REG_COMMAND, COMMAND_DRAIN);
+      begin
+        longint start;
+        start = cycle;
+        while (!drain_done && cycle - start < 40000)
+          @(posedge clk);
+      end
+      drain_expected = 0;
+      if (!drain_done) begin
+        fail($sformatf("%s: %0d of %0d beats", label, drain_beats, DRAIN_BEATS));
+        return;
+      end
+      board.check_switches(label, name, low[0], high[0], low[1], high[1], switch_first, switch_second);
+      if (switch_first < 0)
+        unfit++;
+      else if (switch_first > board.base[0] - 64 && switch_second > switch_first + 1 && switch_second < board.base[0])
+        switched++;
+    end
+    $display("kernel rounds: %0d of %0d switched and switched back between events of the round, %0d fit no switch",
+             switched, rounds, unfit);
+  endtask
+
+  // RING WRITES AROUND A CORE RESET
+
+  // rst_n falls, a write to the station is held, and a second write to the same station follows with its
+  // byte 5 sampled offset clk cycles after rst_n rises. rst_n rises at least two clk cycles after the held
+  // frame, and idle ring cycles go between the frames when the offset needs them.
+  task automatic writes_around_release(int hop, logic [7:0] held_address, logic [31:0] held_data,
+                                       logic [7:0] address, logic [31:0] data, real offset);
+    int idle;
+    real release_delay;
+    core_reset_start();
+    repeat (4)
+      @(posedge ring_clk);
+    idle = 0;
+    while ((14.5 + idle) * ring_period - offset * clk_period < 7.0 * ring_period + 2.0 * clk_period)
+      idle++;
+    release_delay = (14.5 + idle) * ring_period - offset * clk_period;
+
+    // the first header goes out one ring cycle after this edge, so the second frame's byte 5 is sampled
+    // 14.5 + idle ring cycles after it
+    @(negedge ring_clk);
+    fork
+      begin
+        ring.write(hop, held_address, held_data);
+        repeat (idle)
+          @(negedge ring_clk);
+        ring.write(hop, address, data);
+      end
+      begin
+        #(release_delay);
+        rst_n = 1;
+      end
+    join
+    repeat (32)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic test_ring_after_reset();
+    int part_hop;
+    int steps;
+    power_up();
+    part_hop = 1 + seed % 4;
+    steps = 33;
+
+    // a second write during the reset is dropped
+    core_reset_start();
+    repeat (4)
+      @(posedge ring_clk);
+    reg_write(0, REG_KER_A, 32'h1A5A);
+    reg_write(0, REG_KER_B, 32'h0A5A);
+    repeat (12)
+      @(posedge ring_clk);
+    rst_n = 1;
+    repeat (32)
+      @(posedge ring_clk);
+    expect_reg(0, REG_KER_A, 32'hFFFF, 32'h1A5A, "write held through a core reset");
+    expect_reg(0, REG_KER_B, 32'hFFFF, 32'h0100, "second write during a core reset, which is dropped");
+
+    // the top's station: KER_A held, KER_B after the release
+    for (int step = 0; step < steps; step++) begin
+      real offset;
+      offset = 20.0 + 1.25 * step + 0.01 * $urandom_range(0, 99);
+      writes_around_release(0, REG_KER_A, 32'h1A00 + step, REG_KER_B, 32'h0200 + step, offset);
+      expect_reg(0, REG_KER_A, 32'hFFFF, 32'h1A00 + step, $sformatf("KER_A held through a core reset, step %0d", step));
+      expect_reg(0, REG_KER_B, 32'hFFFF, 32'h0200 + step,
+                 $sformatf("KER_B with byte 5 %0.2f clk cycles after rst_n rose", offset));
+    end
+
+    // a partition's station: a BIST command held through the reset or sent after it, beside an ignored bit
+    for (int step = 0; step < steps; step++) begin
+      real offset;
+      bit bist_held;
+      offset = 20.0 + 1.25 * step + 0.01 * $urandom_range(0, 99);
+      bist_held = (step % 2 == 0);
+      writes_around_release(part_hop, REG_COMMAND, bist_held ? COMMAND_BIST : 32'h1, REG_COMMAND,
+                            bist_held ? 32'h1 : COMMAND_BIST, offset);
+      if (bist_held)
+        expect_reg(part_hop, REG_STATUS, 32'h2, 32'h2, $sformatf("BIST held through a core reset, step %0d", step));
+      else
+        expect_reg(part_hop, REG_STATUS, 32'h2, 32'h2,
+                   $sformatf("BIST with byte 5 %0.2f clk cycles after rst_n rose", offset));
+    end
+
+    // a table load right after a reset that held a write
+    core_reset_start();
+    repeat (4)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    fork
+      begin
+        reg_write(0, REG_KER_A, 32'h1B00);
+        reg_write(0, REG_TABLE_ADDR, 32'h040);
+        for (int c = 0; c < 3; c++)
+          reg_write(0, REG_TABLE_DATA, 32'h0010_0000 * c);
+      end
+      begin
+        #(7.0 * ring_period + 0.01 * $urandom_range(200, 500) * clk_period);
+        rst_n = 1;
+      end
+    join
+    repeat (32)
+      @(posedge ring_clk);
+    expect_reg(0, REG_KER_A, 32'hFFFF, 32'h1B00, "write held before a table load");
+    expect_reg(0, REG_TABLE_ADDR, 32'h1FF, 32'h043, "TABLE_ADDR after a table load right after a core reset");
+
+    // a core reset clears any BIST left running
+    core_reset(20.0);
+    ring.wait_ring_ready();
+    repeat (32)
+      @(posedge ring_clk);
+    check_ids();
+  endtask
+
+  // IDENTITY IN RESET
+
+  task automatic test_ids_in_reset();
+    power_up();
+    repeat (32)
+      @(posedge ring_clk);
+    check_ids();
+    reg_write(0, REG_CONTROL, 32'hF);
+    wait_part_reset(4'hF, "PART_RESET = 1111");
+    check_ids(" with PART_RESET = 1111");
+    reg_write(0, REG_CONTROL, 32'h0);
+    wait_part_reset(4'h0, "PART_RESET = 0000");
+
+    core_reset_start();
+    repeat (4)
+      @(posedge ring_clk);
+    check_ids(" during a core reset");
+    rst_n = 1;
+    repeat (32)
+      @(posedge ring_clk);
+    check_ids(" after a core reset");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1031,6 +1363,10 @@
       "overlap": test_overlap();
       "bist_order": test_bist_order();
       "drop_count": test_drop_count();
+      "drain_release": test_drain_release();
+      "kernel_write": test_kernel_write();
+      "ring_after_reset": test_ring_after_reset();
+      "ids_in_reset": test_ids_in_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
