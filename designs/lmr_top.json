@@ -53,10 +53,8 @@
       "+test=table",
       "+test=overlap",
       "+test=bist_order",
-      "+test=drain_release",
       "+test=kernel_write",
       "+test=ring_after_reset",
-      "+test=ids_in_reset",
       "+test=drop_count +limit_us=15000"
     ]
   },

@@ -598,7 +598,11 @@ FAIL. The runs are listed in the design files of both levels.
    * - ``credits``
      - back-to-back descriptors with a full FIFO and after a drain, a
        partition held in reset under traffic, a partition reset asked for
-       during a drain
+       during a drain; then a drain written while each partition is held in
+       reset and released after it, drains 0 to 3 ring cycles after a
+       release, and a drain held through a core reset, each with every
+       beat, ``drn_last`` on the last and the released partition's voxels
+       zero
    * - ``resets``
      - a core reset alone in mid-traffic and in mid-drain, the registers
        after it, a ring reset alone with a read in flight and a write at the
@@ -621,31 +625,25 @@ FAIL. The runs are listed in the design files of both levels.
    * - ``bist_order``
      - BIST during a drain, ``PART_RESET`` during the top's BIST, BIST
        written to partitions held in reset
-   * - ``drain_release``
-     - a drain written while each partition is held in reset and released
-       after it, drains 0 to 3 ring cycles after a release, and a drain held
-       through a core reset; every beat, ``drn_last`` on the last, and the
-       released partition's voxels zero
    * - ``kernel_write``
      - ``KER_A`` and ``KER_B`` written while events flow at one per 17
        cycles, in 20 rounds at varying phases; each drained image must fit
        one switch point to the new value and one back (events taken more
        than 512 cycles before a write's header count as finished)
    * - ``ring_after_reset``
-     - a write held through a core reset is taken and a second one dropped;
-       a write whose byte 5 comes 20 to 61 ``clk`` cycles after ``rst_n``
-       rises, at every ``ring_clk`` phase, is taken at the top's station and
-       at one partition's; a table load right after such a reset
-   * - ``ids_in_reset``
      - ``ID`` at every hop with all partitions held in reset, during a core
-       reset and after it
+       reset and after it; a write held through a core reset is taken and a
+       second one dropped; a write whose byte 5 comes 20 to 61 ``clk``
+       cycles after ``rst_n`` rises, at every ``ring_clk`` phase, is taken
+       at the top's station and at one partition's; a table load right
+       after such a reset
    * - ``drop_count``
      - 65,540 events whose cube lies outside the image take
        ``DROP_COUNT.OUTSIDE`` to 0xFFFF, where it stays; about a million
        cycles, the longest run
 
 ``make bench-extra`` adds runs that sign-off does not make: ``LANES`` = 2
-(``workload``, ``credits``, ``collisions`` and ``drain_release``),
+(``workload``, ``credits`` and ``collisions``),
 a stuck read bit in one macro during BIST, and the first-slot latency
 probe. The stuck-bit runs force a macro's read data inside the design,
 which a sign-off bench may not do.

@@ -1355,7 +1355,10 @@
     case (test_name)
       "workload": test_workload();
       "collisions": test_collisions();
-      "credits": test_credits();
+      "credits": begin
+        test_credits();
+        test_drain_release();
+      end
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "bist": test_bist();
@@ -1363,10 +1366,11 @@
       "overlap": test_overlap();
       "bist_order": test_bist_order();
       "drop_count": test_drop_count();
-      "drain_release": test_drain_release();
       "kernel_write": test_kernel_write();
-      "ring_after_reset": test_ring_after_reset();
-      "ids_in_reset": test_ids_in_reset();
+      "ring_after_reset": begin
+        test_ids_in_reset();
+        test_ring_after_reset();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

@@ -51,7 +51,7 @@ bench-lanes2:
 	$(BENCH_VERILATOR) --top-module lmr_tb -Mdir $(BENCH_OUT)/lanes2/obj $(BENCH_MODELS) \
 	  $(filter-out rtl/lmr_part.sv,$(BENCH_RTL)) $(BENCH_OUT)/lanes2/lmr_part.sv $(BENCH_FILES) \
 	  > $(BENCH_OUT)/lanes2/build.log 2>&1 || (tail -20 $(BENCH_OUT)/lanes2/build.log; false)
-	@for run in test=workload test=credits test=collisions test=drain_release; do \
+	@for run in test=workload test=credits test=collisions; do \
 	  $(BENCH_OUT)/lanes2/obj/Vlmr_tb +$$run +period_ns=10 > $(BENCH_OUT)/logs/lanes2_$$run.log 2>&1; \
 	  echo "lanes2 $$run: $$(grep -v "^- " $(BENCH_OUT)/logs/lanes2_$$run.log | tail -1) $$(grep -h '^FIGURE' $(BENCH_OUT)/logs/lanes2_$$run.log)"; \
 	  grep -q "^BENCH PASS" $(BENCH_OUT)/logs/lanes2_$$run.log || exit 1; \
