@@ -458,7 +458,8 @@ Where requests meet
        three ``ring_clk`` cycles after the core takes it), and a further
        write to the same station is dropped if the station takes its byte 5
        at or before the second rising ``ring_clk`` edge after the core leaves
-       reset (the second rising ``clk`` edge after ``rst_n`` rises); later
+       reset (the second rising ``clk`` edge after ``rst_n`` rises at the
+       top's station, the fifth at a partition's); later
        writes are taken; reads keep the
        16-cycle rule through the reset, and while it lasts registers show
        their reset values

@@ -632,11 +632,12 @@ FAIL. The runs are listed in the design files of both levels.
        than 512 cycles before a write's header count as finished)
    * - ``ring_after_reset``
      - ``ID`` at every hop with all partitions held in reset, during a core
-       reset and after it; a write held through a core reset is taken and a
-       second one dropped; a write whose byte 5 comes 20 to 61 ``clk``
-       cycles after ``rst_n`` rises, at every ``ring_clk`` phase, is taken
-       at the top's station and at one partition's; a table load right
-       after such a reset
+       reset and after it; a write held through a core reset is taken with
+       its own value and a second one dropped; a write whose byte 5 comes 8
+       to 20 ``clk`` cycles after ``rst_n`` rises, at every ``ring_clk``
+       phase, is taken once it is past the boundary of the interface
+       specification, at the top's station and at one partition's; a table
+       load right after such a reset
    * - ``drop_count``
      - 65,540 events whose cube lies outside the image take
        ``DROP_COUNT.OUTSIDE`` to 0xFFFF, where it stays; about a million

@@ -1219,23 +1219,29 @@
   // RING WRITES AROUND A CORE RESET
 
   // rst_n falls, a write to the station is held, and a second write to the same station follows with its
-  // byte 5 sampled offset clk cycles after rst_n rises. rst_n rises at least two clk cycles after the held
-  // frame, and idle ring cycles go between the frames when the offset needs them.
+  // byte 5 taken by the station offset clk cycles after rst_n rises. rst_n rises at least two clk cycles
+  // after the held frame, and idle ring cycles go between the frames when the offset needs them.
+  // must_take is set when the station takes that byte after the second ring_clk edge after the core
+  // leaves reset, core_edges clk edges after rst_n rises.
   task automatic writes_around_release(int hop, logic [7:0] held_address, logic [31:0] held_data,
-                                       logic [7:0] address, logic [31:0] data, real offset);
+                                       logic [7:0] address, logic [31:0] data, real offset, int core_edges,
+                                       output bit must_take);
     int idle;
     real release_delay;
+    realtime byte_time;
+    realtime ready_time;
     core_reset_start();
     repeat (4)
       @(posedge ring_clk);
     idle = 0;
-    while ((14.5 + idle) * ring_period - offset * clk_period < 7.0 * ring_period + 2.0 * clk_period)
+    while ((14.5 + idle + hop) * ring_period - offset * clk_period < (7.0 + hop) * ring_period + 2.0 * clk_period)
       idle++;
-    release_delay = (14.5 + idle) * ring_period - offset * clk_period;
+    release_delay = (14.5 + idle + hop) * ring_period - offset * clk_period;
 
-    // the first header goes out one ring cycle after this edge, so the second frame's byte 5 is sampled
-    // 14.5 + idle ring cycles after it
+    // the first header goes out one ring cycle after this edge, and each station delays the frame by one
+    // ring cycle, so the station takes the second frame's byte 5 14.5 + idle + hop ring cycles after it
     @(negedge ring_clk);
+    byte_time = $realtime + (14.5 + idle + hop) * ring_period;
     fork
       begin
         ring.write(hop, held_address, held_data);
@@ -1246,8 +1252,14 @@
       begin
         #(release_delay);
         rst_n = 1;
+        repeat (core_edges)
+          @(posedge clk);
+        repeat (2)
+          @(posedge ring_clk);
+        ready_time = $realtime;
       end
     join
+    must_take = (byte_time > ready_time + 0.25 * ring_period);
     repeat (32)
       @(posedge ring_clk);
   endtask
@@ -1255,6 +1267,7 @@
   task automatic test_ring_after_reset();
     int part_hop;
     int steps;
+    int taken;
     power_up();
     part_hop = 1 + seed % 4;
     steps = 33;
@@ -1273,30 +1286,56 @@
     expect_reg(0, REG_KER_A, 32'hFFFF, 32'h1A5A, "write held through a core reset");
     expect_reg(0, REG_KER_B, 32'hFFFF, 32'h0100, "second write during a core reset, which is dropped");
 
-    // the top's station: KER_A held, KER_B after the release
+    // THE TOP'S STATION
+    // KER_A is held and KER_B follows from 8 clk cycles after the release, in steps of 3/32 of a ring
+    // cycle. Both values change at every step, so a held write replaced by an older one shows.
+    taken = 0;
     for (int step = 0; step < steps; step++) begin
       real offset;
-      offset = 20.0 + 1.25 * step + 0.01 * $urandom_range(0, 99);
-      writes_around_release(0, REG_KER_A, 32'h1A00 + step, REG_KER_B, 32'h0200 + step, offset);
+      bit must_take;
+      logic [31:0] data;
+      offset = 8.0 + 0.375 * step + 0.00375 * $urandom_range(0, 99);
+      writes_around_release(0, REG_KER_A, 32'h1A00 + step, REG_KER_B, 32'h0200 + step, offset, 2, must_take);
       expect_reg(0, REG_KER_A, 32'hFFFF, 32'h1A00 + step, $sformatf("KER_A held through a core reset, step %0d", step));
-      expect_reg(0, REG_KER_B, 32'hFFFF, 32'h0200 + step,
-                 $sformatf("KER_B with byte 5 %0.2f clk cycles after rst_n rose", offset));
+      reg_read(0, REG_KER_B, data);
+      if (data[15:0] == 16'h0200 + step)
+        taken++;
+      else if (must_take)
+        fail($sformatf("KER_B with byte 5 %0.2f clk cycles after rst_n rose, after the core left reset: reads %04x",
+                       offset, data[15:0]));
+      else if (data[15:0] != 16'h0100)
+        fail($sformatf("KER_B with byte 5 %0.2f clk cycles after rst_n rose: reads %04x, neither taken nor dropped",
+                       offset, data[15:0]));
     end
+    $display("top station: %0d of %0d writes after a held one taken", taken, steps);
 
-    // a partition's station: a BIST command held through the reset or sent after it, beside an ignored bit
+    // A PARTITION'S STATION
+    // COMMAND is held with an ignored bit and BIST follows, so a dropped write leaves BIST idle. A
+    // partition's rst_n comes from a top register, so its core leaves reset three clk edges later than
+    // the top. After each of these, two more resets hold BIST while the ignored bit follows in the part
+    // of the handshake where the station keeps it waiting, so the second one holds BIST with the
+    // ignored bit in the waiting register.
+    taken = 0;
     for (int step = 0; step < steps; step++) begin
       real offset;
-      bit bist_held;
-      offset = 20.0 + 1.25 * step + 0.01 * $urandom_range(0, 99);
-      bist_held = (step % 2 == 0);
-      writes_around_release(part_hop, REG_COMMAND, bist_held ? COMMAND_BIST : 32'h1, REG_COMMAND,
-                            bist_held ? 32'h1 : COMMAND_BIST, offset);
-      if (bist_held)
-        expect_reg(part_hop, REG_STATUS, 32'h2, 32'h2, $sformatf("BIST held through a core reset, step %0d", step));
-      else
+      bit must_take;
+      logic [31:0] data;
+      offset = 8.0 + 0.375 * step + 0.00375 * $urandom_range(0, 99);
+      writes_around_release(part_hop, REG_COMMAND, 32'h1, REG_COMMAND, COMMAND_BIST, offset, 5, must_take);
+      read_status(part_hop, data);
+      if (data[1])
+        taken++;
+      else if (must_take)
+        fail($sformatf("BIST with byte 5 %0.2f clk cycles after rst_n rose, after the core left reset, did not start",
+                       offset));
+      for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+        offset = 16.0 + 0.01 * $urandom_range(0, 100);
+        writes_around_release(part_hop, REG_COMMAND, COMMAND_BIST, REG_COMMAND, 32'h1, offset, 5, must_take);
         expect_reg(part_hop, REG_STATUS, 32'h2, 32'h2,
-                   $sformatf("BIST with byte 5 %0.2f clk cycles after rst_n rose", offset));
+                   $sformatf("BIST held through a core reset, step %0d.%0d", step, repeat_count));
+      end
     end
+    $display("partition %0d station: %0d of %0d writes after a held one taken", part_hop, taken, steps);
 
     // a table load right after a reset that held a write
     core_reset_start();
