@@ -9,14 +9,11 @@ is in the LMR preview engine specification, and what is seen at its ports
 and ring registers is in the LMR interface specification.
 
 Unless another source is named, every figure below was read from run
-``make_signoff_fe68ec4``, a ``make signoff`` from a clean checkout at commit
-fe68ec4 that gave SIGNOFF PASS at both levels in release runs and passed
-every project check. Release 1.0's run, ``make_signoff_c584b08``, built
-the same routed databases again, byte for byte, and gave the same sign-off
-figures, so the released layout is the one described here. So did run
-``make_signoff_3ff41e4`` at the tagged commit, in which every project check
-passed. Figures that come from the constraints or the
-specifications name those instead.
+``relayout_1ad63da``, in which both levels were laid out again at commit
+1ad63da. Its partition gave SIGNOFF PASS in a release run. Figures that
+still come from run ``make_signoff_fe68ec4``, a ``make signoff`` at commit
+fe68ec4 that gave SIGNOFF PASS at both levels, name that run. Figures that
+come from the constraints or the specifications name those instead.
 
 Outline and pins
 ----------------
@@ -35,14 +32,14 @@ spans are those of the pin centres in the top's final database.
 =====================  ================================================  =====  =========  =====  ======================
 Group                  Ports                                             Side   Layer      Count  Span (um)
 =====================  ================================================  =====  =========  =====  ======================
-event                  ``evt_valid``, ``evt_ready``,                     west   Metal3     66     y 214.62 to 269.22
+event                  ``evt_valid``, ``evt_ready``,                     west   Metal3     66     y 215.46 to 270.06
                        ``evt_data[63:0]``
-drain                  ``drn_valid``, ``drn_ready``, ``drn_last``,       east   Metal3     67     y 53.34 to 347.34
+drain                  ``drn_valid``, ``drn_ready``, ``drn_last``,       east   Metal3     67     y 54.18 to 298.62
                        ``drn_data[63:0]``
 core clock and reset   ``clk``, ``rst_n``                                south  Metal2     2      x 4082.40 to 4083.36
-ring                   ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``,   south  Metal2     18     x 962.40 to 7354.08
+ring                   ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``,   south  Metal2     18     x 818.40 to 7203.36
                        ``ring_out[7:0]``
-scan                   ``scan_en``, ``scan_mode``, ``scan_in[27:0]``,    south  Metal2     58     x 2.40 to 7039.20
+scan                   ``scan_en``, ``scan_mode``, ``scan_in[27:0]``,    south  Metal2     58     x 2.40 to 7194.72
                        ``scan_out[27:0]``
 supply                 ``VDD``, ``VSS``                                  face   TopMetal2  29+29  straps across the core
 =====================  ================================================  =====  =========  =====  ======================
@@ -57,7 +54,7 @@ The chip keeps clear of the whole outline on every layer:
 
 * The top routes signals on Metal2 to TopMetal1 and its clock nets on
   Metal4 and Metal5. Sign-off found no net above TopMetal1 and 590.6 um of
-  signal wire on TopMetal1.
+  signal wire on TopMetal1 (run ``make_signoff_fe68ec4``).
 * TopMetal1 power straps run up the strip and the channels, and Metal5
   straps cover the SRAMs.
 * The partitions obstruct Metal1 to TopMetal1 over their whole core.
@@ -92,26 +89,29 @@ outline. A chip grid of horizontal TopMetal2 straps at the same pitch and
 offset can run straight into them.
 
 The 3% static IR limit is split evenly between the levels (Timing and power
-budgets, Static IR drop). Measured drops, all from run
-``make_signoff_fe68ec4``:
+budgets, Static IR drop). Measured drops:
 
-=========================  =======  =======  =======  =====================
+=========================  =======  =======  =======  =======================================================
 Level                      Limit    VDD      VSS      Source
-=========================  =======  =======  =======  =====================
-partition                  1.5%     0.059%   0.061%   sign-off ``lmr_part``
-top                        1.5%     0.120%   0.136%   sign-off ``lmr_top``
-sum                        3.0%     0.179%   0.197%   ``make check-levels``
-=========================  =======  =======  =======  =====================
+=========================  =======  =======  =======  =======================================================
+partition                  1.5%     0.066%   0.072%   sign-off ``lmr_part``
+top                        1.5%     1.083%   1.078%   sign-off ``lmr_top``, ``--only ir``
+sum                        3.0%     1.149%   1.150%   the two rows added
+=========================  =======  =======  =======  =======================================================
 
-The analysis is static, at the 109.7 mW that the top draws on the
+The analysis is static, at the power that each level draws on the
 testbench's workload run at the typical corner, with each partition counted
-at its own 18.66 mW and glitch power left out (sign-off ``power``). It holds
-every TopMetal2 strap at the ideal supply along its whole length. The drop
-along the straps and in the chip's grid and package is therefore not in
-these figures. It falls to the chip's own budget, outside the block's 3%.
-The top's worst drops lie at clock buffers in the strip, on ``VSS`` near
-its west end (``clock_balance_126`` at (353, 239) um) and on ``VDD`` at
-``clock_fanout_35`` at (2542, 196) um.
+at its own 19.23 mW and glitch power left out (sign-off ``power``). The
+top's analysis feeds each supply net only at both ends of every TopMetal2
+strap, 2 um inside each end (x = 13.52 and 8251.12 um), as the chip will
+feed them, so the drop along the straps is part of the top's figure. The
+figure needs both ends of every strap fed. The drop in the chip's grid and
+package is not in these figures and falls to the chip's own budget. The
+top's worst drops lie in the middle of the strip, farthest from both feeds,
+at ``clock_balance_148`` (3424, 204) um on ``VDD`` and at
+``clkbuf_leaf_2_clk_trunk_net_51`` (3325, 178) um on ``VSS``. The top's row
+comes from a sign-off run of the ``ir`` check alone on the final database,
+and ``make check-levels`` has not run on this layout.
 
 Clock insertion
 ---------------
@@ -240,9 +240,9 @@ Pin            Dir    Use
 ``scan_out``   out    28 chain outputs, numbered as ``scan_in``
 =============  =====  ===================================================================
 
-Every flop is a scan flop. The top holds 7,227 flops in 12 chains and each
-partition 2,452 in 4, and the 28 chains hold 602 to 613 flops (``make
-check-levels``, run ``make_signoff_fe68ec4``). The tester drives ``clk`` and
+Every flop is a scan flop. The top holds 7,338 flops in 12 chains and each
+partition 2,472 in 4, and the 28 chains hold 611 to 618 flops (the chain
+reports of both levels, which ``make check-levels`` reads). The tester drives ``clk`` and
 ``ring_clk`` in phase at 40 ns in shift. The last chain of each level opens
 with that level's ``ring_clk`` flops and passes to its ``clk`` flops through
 one lockup latch, so every chain ends on a ``clk`` flop. The shift
@@ -256,7 +256,7 @@ and ``clk`` at 100 MHz. One broadcast write of ``COMMAND.BIST`` on the ring
 starts March C- on all 19 macros, and each station reports ``BIST_DONE``
 and one pass bit per macro in its ``STATUS`` (LMR interface specification,
 Ring). The whole run takes 10,528 ``clk`` cycles against a limit of 50,000
-(testbench run ``bist``, sign-off ``bench``, run ``make_signoff_fe68ec4``).
+(testbench run ``bist``, sign-off ``bench``, run ``relayout_1ad63da``).
 ``evt_ready`` is low from the command's arrival in the core until the run
 ends. Afterwards the FIFO and the image are empty and the crystal table is
 invalid until it is loaded again.
@@ -354,7 +354,7 @@ sequences leave at least 32 idle cycles before the first ``STATUS`` read
   (``PASS_FIFO0``, ``PASS_FIFO1`` and ``PASS_TABLE`` at the top, the four
   ``PASS_BANK`` bits at each partition).
 * ``scan`` takes the block into scan shift, shifts for 640 cycles (the
-  longest chain holds 613 flops) and returns it to function. After the
+  longest chain holds 618 flops) and returns it to function. After the
   return every station answers its ``ID`` and reads ``STATUS`` as zero. The
   order of the pins is given below.
 * ``table`` writes ``TABLE_ADDR`` to zero and then 16 entries through
@@ -424,7 +424,7 @@ Reusing ``lmr_part``
 --------------------
 
 The partition's abstract is ``lmr_part.lef``, a ``CLASS BLOCK`` of
-2030.40 x 1360.80 um (run ``make_signoff_fe68ec4``, as every figure of this
+2030.40 x 1360.80 um (run ``relayout_1ad63da``, as every figure of this
 section):
 
 * Every signal pin on the south edge in Metal4, from x = 707.04 to
@@ -449,17 +449,17 @@ outputs their clock-to-output arcs, with the partition's tree inside them.
 =========  ======================  ============  ===================  ===================
 Corner     File                    Condition     ``clk`` tree (ns)    ``ring_clk`` (ns)
 =========  ======================  ============  ===================  ===================
-slow       ``lmr_part_slow.lib``   1.08 V 125 C  0.944 to 1.242       0.396 to 0.438
-typical    ``lmr_part_typ.lib``    1.20 V 25 C   0.627 to 0.831       0.270 to 0.300
-fast       ``lmr_part_fast.lib``   1.32 V -40 C  0.453 to 0.606       0.199 to 0.222
+slow       ``lmr_part_slow.lib``   1.08 V 125 C  0.832 to 1.228       0.399 to 0.462
+typical    ``lmr_part_typ.lib``    1.20 V 25 C   0.558 to 0.827       0.264 to 0.314
+fast       ``lmr_part_fast.lib``   1.32 V -40 C  0.400 to 0.607       0.191 to 0.231
 =========  ======================  ============  ===================  ===================
 
 The tree columns are the views' shortest and longest clock tree paths on a
 rising edge. A parent brings each partition's clock pin to its own register
 target less the midpoint of these paths (LMR preview engine specification,
 Clock trees). The partition's sign-off reads a mean ``clk`` arrival of
-1.445 ns at its registers at the slow corner, with its port registers
-within 0.048 ns of it in ``func`` and ``bist`` (sign-off ``lmr_part``).
+1.447 ns at its registers at the slow corner, with its port registers
+within 0.103 ns of it in ``func`` and ``bist`` (sign-off ``lmr_part``).
 
 Each crossing between the levels is one register-to-register cycle. The
 partition keeps 4.0 ns of each ``clk`` crossing and the parent 5.0 ns, with
@@ -512,12 +512,7 @@ The manifest refuses a file that is missing or empty, or that differs from
 what sign-off judged, and the GDS check refuses a partition cell without
 content (``make test-handoff`` holds its failing cases).
 
-Release 1.0's hand-off (run ``make_signoff_c584b08``) came from ``make
-handoff`` after ``make signoff`` in a clean checkout: 25 files, the GDS
-check and the manifest check passed, in 87 s. Its manifest is committed
-with the release note. Run ``make_signoff_3ff41e4`` at the tagged commit
-wrote the same 25 files in 78 s; the GDS and the SPEF files differ from
-release 1.0's in some bytes, which the run record describes.
+``make handoff`` has not run on the layout of run ``relayout_1ad63da``.
 
 Note that the SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``
 for ``at_mean_arrival``. A chip timing run without that file replaces the
@@ -535,28 +530,28 @@ macros that was not measured again). The design therefore puts a diode
 both levels, clock pins included. The final databases hold 1,264 of them in
 each partition and 780 at the top. They go in after the repair at global
 routing, because that repair counts a diode as a load and would split the
-net for fanout. Sign-off passed antenna, DRC and LVS at both levels with
-them.
+net for fanout. Sign-off passed antenna, DRC and LVS at the partition with
+them, and at the top in run ``make_signoff_fe68ec4``.
 
 The top's own pins face the same question from the chip's routing. Each top
 port reaches exactly one standard cell inside the top and no partition or
 SRAM pin, and each input also reaches its own diode. The router's antenna
 repair left no diode on a port net. We read the table below with OpenROAD
-from the top's final database of run ``make_signoff_fe68ec4``
-(``lmr_top/base_eco2/6_final.odb``, the bytes that sign-off judged).
+from the top's final database of run ``relayout_1ad63da``
+(``lmr_top/base_eco2/6_final.odb``).
 
 ===========================  ==================================================================  ==========  ============
 Ports                        Cell at the port net                                                Diode (um)  Top wire
 ===========================  ==================================================================  ==========  ============
-every output                 driven by ``sg13g2_buf_8``, ``_4``, ``_2`` or ``_1``                none        12 to 4907
-``evt_valid``                ``sg13g2_dlygate4sd3_1`` gate                                       86          619
-``evt_data``                 ``sg13g2_dlygate4sd3_1`` gate                                       29 to 90    28 to 475
-``drn_ready``                ``sg13g2_buf_8`` gate                                               12          721
-``ring_in``                  ``sg13g2_buf_1`` gate (6), ``sg13g2_dlygate4sd3_1`` (2)             14 to 52    148 to 392
-``scan_in[11:0]``            ``sg13g2_buf_8`` gate (8), delay cell (3), ``sg13g2_buf_1`` (1)     292 to 302  618 to 2535
-``scan_in[27:12]``           ``sg13g2_dlygate4sd3_1`` gate                                       17 to 23    16 to 27
-``clk``, ``ring_clk``        ``sg13g2_buf_16`` gate                                              14          312
-``rst_n``, ``ring_rst_n``    ``sg13g2_buf_1``, ``sg13g2_buf_2`` or ``sg13g2_buf_4`` gate         13 to 16    16 to 752
+every output                 driven by ``sg13g2_buf_8``, ``_4`` or ``_1``                        none        12 to 4921
+``evt_valid``                ``sg13g2_buf_1`` gate                                               83          115
+``evt_data``                 ``sg13g2_dlygate4sd3_1`` gate                                       19 to 94    33 to 337
+``drn_ready``                ``sg13g2_buf_8`` gate                                               13          617
+``ring_in``                  ``sg13g2_buf_1`` gate                                               13 to 38    17 to 354
+``scan_in[11:0]``            ``sg13g2_buf_8`` gate (9), delay cell (2), ``sg13g2_buf_1`` (1)     296 to 307  413 to 2802
+``scan_in[27:12]``           ``sg13g2_dlygate4sd3_1`` gate                                       17 to 21    16 to 29
+``clk``, ``ring_clk``        ``sg13g2_buf_16`` gate                                              14 to 16    310 to 312
+``rst_n``, ``ring_rst_n``    ``sg13g2_buf_1`` or ``sg13g2_buf_4`` gate                           13 to 14    15 to 359
 ``scan_en``, ``scan_mode``
 ===========================  ==================================================================  ==========  ============
 
@@ -569,9 +564,9 @@ port's net, the branch to the diode included.
 * Every one of the 108 inputs has a diode (``sg13g2_antennanp``), placed at
   its pin just inside the core edge before the router fixes the wires
   (``flow/lmr_top/partition_antennas.tcl``, section INPUT PORTS). Where the
-  core edge beside the pin is free, it stays 12 to 23 um from the pin (26
-  inputs). Detailed placement moved the other 82, up to 52 um on
-  ``ring_in``, 90 um on the event port and about 300 um on
+  core edge beside the pin is free, it stays 13 to 23 um from the pin (31
+  inputs). Detailed placement moved the other 77, up to 38 um on
+  ``ring_in``, 94 um on the event port and about 300 um on
   ``scan_in[11:0]``. Those twelve pins lie at the die's south-west corner
   beside the event FIFO's west half, and their diodes stand above the
   macro. On these inputs the chip's wire meets a diffusion only after that
@@ -584,7 +579,8 @@ port's net, the branch to the diode included.
 Known weaknesses
 ----------------
 
-* The top's setup slack is +0.031 ns at the slow corner. Every one of the
+* The top's setup slack was +0.031 ns at the slow corner in run
+  ``make_signoff_fe68ec4``. Every one of the
   worst paths runs from the kernel configuration registers
   (``u_ctrl.ker_b``) beside the ring station, about 1 mm along the strip,
   into the descriptor's shared multipliers. Holding those registers beside
@@ -593,32 +589,29 @@ Known weaknesses
   build does not establish the gain, so it is off by default and not in the
   released layout.
 * The event FIFO's clock pins come 0.004 ns inside the late edge of their
-  window at the fast corner, and 0.029 ns at the slow corner (flat timing).
-* The flow's own reports count antenna diodes as fanout and list 20
-  partition drivers over 8. Sign-off does not count them and passes. The
-  router's antenna check kept one top net (``ring_hop[4]``) after detailed
-  routing, which the ECO's repair cleared.
-* The kit's extra DRC rules have not run on the top's released layout,
-  since a release run leaves them out above 10,000 cells. On the released
-  partition layout they ran with no marker, 862 rules in 9,271 s (run
-  ``make_signoff_c584b08``). The main rules passed at both levels.
-* The SRAM clock tuning estimates the whole level again for every trial. It
-  took about 15 minutes of the partition's tree stage and 25 of the top's in
-  run ``rebuild_2de9f84`` and was not timed again (the whole tree stages took
-  19.3 and 36.8 minutes in ``make_signoff_fe68ec4``).
-* The static IR drop is judged with ideal TopMetal2 straps, so the drop
-  along the straps is the chip's (Power connection).
+  window at the fast corner, and 0.029 ns at the slow corner (flat timing,
+  run ``make_signoff_fe68ec4``).
+* The flow's own reports count antenna diodes as fanout and list 21
+  partition drivers over 8. Sign-off does not count them and passes.
+* The kit's extra DRC rules have not run on either level's layout, since a
+  release run leaves them out above 10,000 cells. The main rules passed at
+  the partition.
+* The SRAM clock tuning estimates the whole level again for every trial.
+  The whole tree stages took 36.7 minutes in the partition and 33.7 in the
+  top (run ``relayout_1ad63da``). The tuning itself was last timed in run
+  ``rebuild_2de9f84``, at about 15 and 25 minutes.
 * The hand-off constraints source the sign-off command's own ``sdc.tcl``
   (Hand-off views). The Liberty views of both levels are written from one
   extraction, the flow's, at every corner.
-* Sign-off's mutant check leaves 2 of 30 and 3 of 20 alive at the partition
-  and 1 of 20 at the top, and the specification's test plan gives each its
-  reason. The BIST read-back mutants are caught only by the stuck-bit runs
+* Sign-off's mutant check leaves 3 of 30 and 3 of 20 alive at the partition,
+  and left 1 of 20 at the top in run ``make_signoff_fe68ec4``. The
+  specification's test plan gives the reason for each but partition mutants
+  12 and 102, which came with the ring station's mended write handling. The BIST read-back mutants are caught only by the stuck-bit runs
   of ``make bench-extra``, which sign-off does not count.
-* The port diodes of 82 inputs stand 29 to 302 um from their pins
+* The port diodes of 77 inputs stand 28 to 307 um from their pins
   (Antennas).
-* The partitions' mean ``clk`` arrivals lie 0.08 to 0.30 ns after the top's
-  (Clock insertion), against the 0.2 ns offset of the budgets. The flat
+* The partitions' mean ``clk`` arrivals lay 0.08 to 0.30 ns after the top's
+  in run ``make_signoff_fe68ec4`` (Clock insertion), against the 0.2 ns offset of the budgets. The flat
   skew and flat timing, which the chip relies on, pass.
 * We have not run the kit's DRC with a neighbour abutted
   (Outline and pins).

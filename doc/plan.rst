@@ -650,11 +650,13 @@ probe. The stuck-bit runs force a macro's read data inside the design,
 which a sign-off bench may not do.
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
-logic at each level. The table gives every survivor of the default draw
-before the ``drop_count`` run and the long ring reset were added, by its
-number in that draw, with what answers it. With them, the check leaves 2 of
-30 and 3 of 20 at the partition and 0 of 30 and 1 of 20 at the top (sign-off
-``mutants`` check of both levels on this bench).
+logic at each level. The table gives every survivor of the default draw at
+the present RTL, on the bench before ``ring_after_reset`` swept the ring
+station's reset boundary, by its number in that draw, with what answers it.
+With them, the check leaves 2 of 30 and 2 of 20 at the partition and
+0 of 30 and 1 of 20 at the top (sign-off ``mutants`` check, the partition's
+in the release run of ``relayout_1ad63da`` and the top's in a local CI run
+at efc64e1).
 
 .. list-table::
    :header-rows: 1
@@ -665,7 +667,7 @@ number in that draw, with what answers it. With them, the check leaves 2 of
      - Outcome
    * - partition 2, ``!status_request_last`` inverted in the logic of
        ``status_copy``
-     - ``lmr_ring_station.sv:192``
+     - ``lmr_ring_station.sv:237``
      - Survives, as timing within the specification. The ring side copies
        the status hold in the second cycle of the synchronized request
        instead of the first. The hold cannot change while that request is
@@ -683,6 +685,19 @@ number in that draw, with what answers it. With them, the check leaves 2 of
        fails and the pass bits are unchanged. Killed outside sign-off by
        both stuck-bit runs of ``make bench-extra``, with the mutant applied
        by hand to every ``lmr_mbist`` in a copy of the RTL.
+   * - partition 12, ``u_core_ready_sync.first_stage`` stuck at 0 in the
+       ring station
+     - ``lmr_sync.sv:13``
+     - Killed by ``ring_after_reset``: the station then counts the core as
+       always in reset and drops a write whose byte 5 comes after the
+       boundary while the held write's acknowledge is still on its way
+       (``KER_B`` lost at 10.0 clk cycles after ``rst_n`` rises).
+   * - partition 102, ``take_waiting`` stuck at 1 as the load condition of
+       the held write
+     - ``lmr_ring_station.sv:166``
+     - Killed by ``ring_after_reset``: a write held through a core reset is
+       replaced by the stale write in the waiting register, so a held
+       ``BIST`` does not start.
    * - partition 91, ``add_write`` of bank 2 never reset
      - ``lmr_bank_pipe.sv:122``
      - Equivalent. ``add_write`` takes ``access_write`` at every edge, and
@@ -691,28 +706,14 @@ number in that draw, with what answers it. With them, the check leaves 2 of
        two ``clk`` edges, so ``add_write`` is zero whenever a reset ends.
        During the reset it reaches only the next state of registers that
        are held in reset.
-   * - partition 105, ``status_primed && status_request_seen`` inverted in
-       the logic of ``status_copy``
-     - ``lmr_ring_station.sv:192``
-     - Killed by ``resets``: the first read after a long ring reset returns
-       the partition's count from before the reset.
-   * - partition 107, ``flight[2]`` stuck at 1 in the logic of ``drn_last``
+   * - partition 111, ``flight[2]`` stuck at 1 in the logic of ``drn_last``
      - ``lmr_part_drain.sv:146``
      - Not observable at ``lmr_top``, which leaves every partition's
        ``drn_last`` unconnected and counts the beats itself. At the
        partition's own pin ``drn_last`` would also rise without
        ``drn_valid`` while the last beat waits for its credit, but the
        bench sees only the ports of ``lmr_top``.
-   * - partition 111, the match of ``MARCH`` stuck at 0 in the logic of
-       ``op_read``
-     - ``lmr_mbist.sv:97``
-     - As partition 3: the march issues no read. Equivalent with fault-free
-       macros, killed by both stuck-bit runs on a copy of the RTL.
-   * - top 6, bit 1 of 0xFFFF inverted in the saturation compare of
-       ``outside_count``
-     - ``lmr_top_ctrl.sv:210``
-     - Killed by ``drop_count``: the counter stops at 0xFFFD.
-   * - top 105, ``active`` stuck at 1 in the row step of ``row_l``, in
+   * - top 106, ``active`` stuck at 1 in the row step of ``row_l``, in
        ``u_part3``
      - ``lmr_voxel_gen.sv:122``
      - Equivalent. ``row_l`` then also steps while the row stage is idle,

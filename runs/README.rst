@@ -230,3 +230,12 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna, 0 DRC (main deck); SIGNOFF PASS at both levels
      - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - relayout_1ad63da
+     - both levels after the four RTL mends (layout at 0233e8d, sign-off at 1ad63da and efc64e1; variant base, base_eco2, 12 threads)
+     - partition release sign-off; top record run and release run in part (``crossings`` failed, since listed); top IR fed at the strap ends
+     - +0.076 (top record run, slow); partition +0.844
+     - 0.00
+     - +0.007 (top, fast); partition +0.074
+     - 0
+     - 0 router at both levels; partition 0 antenna, 0 DRC (main deck), SIGNOFF PASS; top 0 antenna, DRC not finished
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um

@@ -116,6 +116,13 @@ to = ["u_part*.ring_rst_n"]
 reason = "the ring reset passes straight through the top, and each partition synchronizes it itself, which the partition's sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ctrl.part_rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func", "bist"]
+reason = "each partition's core reset also clears its ring station's two-flop copy of that reset on ring_clk, a reset crossing inside the partition that the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

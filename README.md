@@ -11,49 +11,49 @@ The design is for IHP SG13G2 at 100 MHz, with 19 SRAM macros, memory BIST
 and scan. Chip integration takes `lmr_top` as a hard macro
 (`doc/integration.rst`).
 
-![lmr_top assembled](runs/rebuild_2de9f84.png)
+![lmr_top assembled](runs/relayout_1ad63da.png)
 
 The assembled top from its final GDS (`make lmr_top-picture-gds`, run
-`rebuild_2de9f84`): four partitions in one row, each with its four banks
+`relayout_1ad63da`): four partitions in one row, each with its four banks
 and its logic, over the logic strip with the event FIFO halves and the
 crystal table against its south edge. Metal2 to Metal4 and TopMetal1 are
 shown.
 
 ## Targets and measured figures
 
-RTL is frozen at commit 5a20e4e. Every figure marked `make_signoff_3ff41e4`
-comes from the run `make signoff` and `make handoff` from a clean checkout
-at commit 3ff41e4, the commit tagged `v1.0` (run record
-`runs/make_signoff_3ff41e4.rst`). Its figures equal those of release 1.0's
-first run, `make_signoff_c584b08`, and the routed databases are the same
-bytes.
+The RTL last changed at commit 0233e8d (four fault mends, run record
+`runs/relayout_1ad63da.rst`). Every figure marked `relayout_1ad63da` comes from that run:
+both levels laid out again from an empty build folder with the RTL, flow
+and constraints of 0233e8d, sign-off record and release runs of each level
+with the bench of efc64e1, and the project's checks.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `make_signoff_3ff41e4` |
-| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `make_signoff_3ff41e4` |
-| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `make_signoff_3ff41e4` |
-| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `make_signoff_3ff41e4` |
-| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `make_signoff_3ff41e4` |
-| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `make_signoff_3ff41e4` |
-| partition setup, slow corner | 0 ns | +0.707 ns (sign-off, extracted) | `make_signoff_3ff41e4` |
-| partition hold, fast corner | 0 ns | +0.046 ns (sign-off, extracted) | `make_signoff_3ff41e4` |
-| top setup and hold | 0 ns | setup +0.031 ns (slow), hold +0.055 ns (fast), sign-off, extracted, every mode | `make_signoff_3ff41e4` |
-| setup and hold, flat across both levels | 0 ns | setup +0.031 ns at the slow corner (`ker_b` into `u_descriptor.u_mul1`), hold +0.048 ns at the fast corner, every mode | `make flat-timing`, `make_signoff_3ff41e4` |
-| SRAM paths, function mode | 0.5 ns setup slack | 1.325 ns, all 19 macros, flat at the slow corner | `make flat-timing`, `make_signoff_3ff41e4` |
-| SRAM clock pins ahead of their registers | 0 to 0.2 ns | slow corner: banks 0.073 to 0.135 ns, FIFO halves 0.029 to 0.055 ns, table 0.067 ns; fast corner: banks 0.039 to 0.086, FIFO 0.004 to 0.037, table 0.037 ns; every mode | `make flat-timing`, `make_signoff_3ff41e4` |
-| insertion delay, flat | 5.1 ns | `clk` 2.54 to 3.36 ns, `ring_clk` 3.26 to 3.86 ns (slow) | `make flat-timing`, `make_signoff_3ff41e4` |
-| skew, flat | 0.7 ns | `clk` 0.521 ns slow, 0.357 typical, 0.267 fast; `ring_clk` 0.248 ns slow | `make flat-timing`, `make_signoff_3ff41e4` |
-| static IR drop, both levels | 3% per rail | summed 0.179% VDD, 0.197% VSS (partition 0.059/0.061%, top 0.120/0.136%, sign-off) | `make check-levels`, `make_signoff_3ff41e4` |
-| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `make_signoff_3ff41e4` |
-| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `make_signoff_3ff41e4` |
-| partition utilization | 52% | 52.0% (the check's projected figure) | `make check-floorplan`, `make_signoff_3ff41e4` |
-| partition aspect | 3:2 | 1.500 | `make check-floorplan`, `make_signoff_3ff41e4` |
+| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `relayout_1ad63da` |
+| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `relayout_1ad63da` |
+| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `relayout_1ad63da` |
+| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `relayout_1ad63da` |
+| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (local CI run at efc64e1) | sign-off `mutants`, `relayout_1ad63da` |
+| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `relayout_1ad63da` |
+| partition setup, slow corner | 0 ns | +0.844 ns (sign-off, extracted) | `relayout_1ad63da` |
+| partition hold, fast corner | 0 ns | +0.074 ns (sign-off, extracted) | `relayout_1ad63da` |
+| top setup and hold | 0 ns | setup +0.076 ns (slow), hold +0.007 ns (fast), sign-off record run, extracted, every mode | `relayout_1ad63da` |
+| setup and hold, flat across both levels | 0 ns | not run on this layout by the end of the session | `make flat-timing`, `relayout_1ad63da` |
+| SRAM paths, function mode | 0.5 ns setup slack | flat: not run on this layout; partition alone 0.5 ns kept (`make sram-slack` passed) | `make flat-timing`, `relayout_1ad63da` |
+| SRAM clock pins ahead of their registers | 0 to 0.2 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
+| insertion delay, flat | 5.1 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
+| skew, flat | 0.7 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
+| static IR drop, top, fed at both ends of its TopMetal2 straps | 1.5% per rail (the top's share) | 1.083% VDD, 1.078% VSS (sign-off `ir` alone on the final database) | sign-off `ir`, `relayout_1ad63da` |
+| static IR drop, both levels | 3% per rail | 1.149% VDD, 1.150% VSS (partition 0.066/0.072% plus top; `make check-levels` not run on this layout) | `make check-levels`, `relayout_1ad63da` |
+| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `relayout_1ad63da` |
+| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `relayout_1ad63da` |
+| partition utilization | 52% | 52.1% (the check's projected figure) | `make check-floorplan`, `relayout_1ad63da` |
+| partition aspect | 3:2 | 1.500 | `make check-floorplan`, `relayout_1ad63da` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| placed cells, about 83,000 in the plan | none | partition 20,065 and 1,368 diodes; top 46,401 and 2,025 diodes; four partitions and the top 126,661, and 7,497 diodes (fill and macros not counted) | `make_signoff_3ff41e4` |
-| scan chain lengths | within 10% | 602 to 613 flops over all 28 chains | `make check-floorplan`, `make_signoff_3ff41e4` |
-| scan shift through every chain | every chain | 28 of 28 chains (602 to 613 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `make_signoff_3ff41e4` |
-| router, antenna and DRC violations | 0 | 0 router and 0 DRC at both levels; sign-off antenna 0 at both levels (the router's own check kept one top net until the ECO) | `make_signoff_3ff41e4` |
+| placed cells, about 83,000 in the plan | none | partition 21,632; top 48,327; four partitions and the top 134,855 (antenna diodes included; fill and macros not counted) | `relayout_1ad63da` |
+| scan chain lengths | within 10% | 611 to 618 flops over all 28 chains | `make check-floorplan`, `relayout_1ad63da` |
+| scan shift through every chain | every chain | 28 of 28 chains (611 to 618 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `relayout_1ad63da` |
+| router, antenna and DRC violations | 0 | partition: 0 router, 0 antenna, 0 DRC (main deck) in its release run; top: 0 router and 0 antenna (release run, checks that finished), DRC not finished on this layout | `relayout_1ad63da` |
 
 The plan estimated 17,000 cells a partition and 15,000 for the top. The
 partition came out near it (16,044 synthesized). The top's own logic is
@@ -64,75 +64,86 @@ antenna diodes; nothing was padded or cut to meet the estimate.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, release note `runs/release_1.0.rst`) is commit
-3ff41e4. Run `make_signoff_3ff41e4` ran `make signoff` at that commit from
-a clean checkout with an empty build folder (4 h 41 min), and then `make
-handoff` (78 s). Every step passed:
+The RTL changed after release 1.0 (tag `v1.0`, commit 3ff41e4, release note
+`runs/release_1.0.rst`) to mend four faults: a drain that waited for a
+partition reset hung after the release, a `KER_A` or `KER_B` write during
+traffic gave events a kernel made of both values, a ring write just after a
+core reset was dropped when the station held one from the reset, and a
+partition's `ID` read as partition 0's during a reset. Each has a bench run
+that fails on the old RTL (test plan, `credits`, `kernel_write` and
+`ring_after_reset`). The released layout predates these mends. Run
+`relayout_1ad63da` laid out both levels again:
 
-- `lmr_part`: **SIGNOFF PASS** in a release run (30 passed, the locked
-  limits' `lock` check among them), setup +0.707 ns, hold +0.046 ns.
-- `lmr_top`: **SIGNOFF PASS** in a release run (31 passed, `lock` among
-  them), setup +0.031 ns, hold +0.055 ns, DRC, LVS, antenna, IR, clocks,
-  electrical and the die-area goal clean.
-- Project checks passed: flat timing in every mode and corner (the SRAM
-  clock window included), scan shift of both levels, four-state, level
-  checks, SRAM slack, the floorplan check, bench and bench extras, and the
-  ring sequences replayed on the RTL and on the routed netlists.
-- `make handoff` then wrote every view from the signed-off results without
-  entering the flow again, and its manifest check passed (25 files).
-- The release's first run, `make_signoff_c584b08` at commit c584b08, built
-  the same routed databases and gave the same figures, but its floorplan
-  check could not run (a make conditional in the top's `config.mk`, moved
-  out in bc11155). Run `make_signoff_3ff41e4` clears that miss.
-- The kit's extra DRC rules, which a release run leaves out, ran on the
-  released partition layout with no marker (862 rules, sign-off `--only
-  drc`, 9,271 s, beside `make_signoff_c584b08`); on the top they have not
-  run.
-- `signoff/pending` is empty.
+- `lmr_part`: **SIGNOFF PASS** in a release run at efc64e1 (30 passed,
+  `lock` and `record` among them), setup +0.844 ns, hold +0.074 ns.
+- `lmr_top`: not signed off on this layout. Its record run (the figure
+  checks alone) passed: setup +0.076 ns, hold +0.007 ns, 111.27 mW, routing
+  clean. Its release run at 1ad63da failed `crossings`: each partition's
+  `rst_n` now also resets a `ring_clk` copy of it inside the partition's
+  ring station, which the top's configuration did not list. The entry is
+  added at this commit, and `--only crossings` passes with it (14 of 14).
+  Of that release run, `lock`, `design`, `size`, `equiv`, `structure`,
+  `bench`, `placement`, `grid`, `antenna`, `parasitics`, `electrical`,
+  `slack`, `corners` and `coverage` had passed when the session ended, and
+  the rest had not finished. A whole release run of the top is still
+  owed.
+- Project checks passed: bench and bench extras, four-state, ring replay on
+  the RTL, SRAM slack and the partition's scan shift, the top's scan shift (28 chains), ring replay on the routed
+  netlists and the floorplan check. Flat timing and the level checks had
+  not finished on this layout.
+- The top's static IR is now judged with the supply fed only at both ends
+  of its TopMetal2 straps, as the chip will feed it: 1.083% on `VDD` and 1.078% on `VSS`, inside the top's 1.5%
+  share, with the worst drops in the middle of the strip.
+- `signoff/pending` is empty: the one miss seen, the top's `crossings`, passes
+  at this commit. The top's other checks that had not finished are not
+  misses, but the top is not signed off until a whole release run passes.
 
 Known weaknesses:
 
-- The top's setup margin is +0.031 ns. Every one of the worst paths runs
-  from the kernel configuration registers `u_ctrl.ker_b`, beside the ring
-  station, about 1 mm along the strip into the descriptor's shared
-  multipliers (run record `rebuild_2de9f84`). Holding them beside the
-  multiplier during global placement (`KER_ANCHOR=1`, run `ker_anchor`)
-  gave +0.059 ns in one build on other thread counts; one build does not
-  establish the gain, so it is off by default and not in the release.
-- The event FIFO's clock pins come 0.004 ns inside the late edge of their
-  window at the fast corner (0.029 ns at the slow corner).
-- The flow's own reports count antenna diodes as fanout and list 20
-  partition drivers over 8; sign-off does not count them and passes. The
-  router's antenna check kept one top net (`ring_hop[4]`) after detailed
-  routing, which the ECO's repair cleared.
-- The kit's extra DRC rules have not run on the top's released layout: a
-  release run leaves them out above 10,000 cells, and on the 14.3 mm2 top
-  they would run past a working session. On the partition they ran with no
-  marker (run `make_signoff_c584b08`, 9,271 s). The main rules pass at
-  both levels.
-- The SRAM clock tuning estimates the whole level again for every trial and
-  takes about 15 minutes of the partition's tree stage and 25 of the top's.
-- The block's static IR drop is judged with ideal TopMetal2 straps; the
-  drop along the straps is the chip's (integration notes).
+- The top's margins are thin: setup +0.076 ns at the slow corner and hold
+  +0.007 ns at the fast corner (record run). The paths were not read
+  this session.
+- Flat timing, with the SRAM clock window, insertion and skew, has not
+  run on this layout; the figures of release 1.0 do not carry over.
+- The flow's own reports count antenna diodes as fanout and list
+  partition drivers over 8; sign-off does not count them and passes.
+- The kit's extra DRC rules have not run on this layout at either level: a
+  release run leaves them out above 10,000 cells, and they take hours (on
+  release 1.0's partition layout they ran with no marker in 9,271 s, run
+  `make_signoff_c584b08`; on the top they have never run). The main rules
+  pass at both levels.
+- `make signoff` as one target has not run at this commit. Its steps ran
+  one by one on the same layout (run record), because its release runs
+  compare with `runs/signoff.csv`, which this layout had to write first.
+  `make handoff` has not run on this layout; the hand-off of release 1.0 is
+  of the old layout.
+- The SRAM clock tuning estimates the whole level again for every trial;
+  the partition's tree stage took 36.7 minutes and the top's 33.7.
+- The top's static IR figure assumes that the chip feeds both ends of every
+  TopMetal2 strap (integration notes, Power connection).
 - The hand-off constraints source the sign-off command's own `sdc.tcl`, and
   the Liberty views of both levels come from one extraction at every corner.
-- Sign-off's mutant check leaves 2 of 30 and 3 of 20 alive at the partition
-  and 1 of 20 at the top; the specification's test plan gives each its
-  reason. The BIST read-back mutants are caught only by the stuck-bit runs
-  of `make bench-extra`, which sign-off does not count.
-- Placement moved the diodes of 82 top inputs 29 to 302 um from their pins
-  (the 12 `scan_in[11:0]` diodes about 300 um, above the event FIFO), and
-  the top's LEF still gives their diffusion at the pin (integration notes,
-  Antennas). The cause is pins beside the top macros, where no row meets
-  the edge, and a crowded first row of the strip. An experiment to global
-  route (`runs/port_pins.rst`) kept pins off rowless edges and fixed each
-  diode at its pin before placement: every diode within 20.6 um, timing and
-  congestion no worse. It is not in the release flow; releasing it needs a
-  whole `make signoff` again.
-- The partitions' mean `clk` arrivals lie 0.08 to 0.30 ns after the top's,
-  against the 0.2 ns offset of the budgets; `u_part0` and `u_part1` exceed
-  it. No check holds this figure; flat timing and the flat skew pass
-  (integration notes, Clock insertion).
+- Sign-off's mutant check leaves 2 of 30 and 2 of 20 alive at the partition
+  and 0 of 30 and 1 of 20 at the top; the specification's test plan gives each
+  its reason. The BIST read-back mutant is caught only by the stuck-bit
+  runs of `make bench-extra`, which sign-off does not count.
+- In release 1.0's layout placement moved the diodes of 82 top inputs 29 to
+  302 um from their pins, while the top's LEF gives their diffusion at the
+  pin (integration notes, Antennas). The flow that placed them is
+  unchanged, and this layout was not measured for it. The cause is pins
+  beside the top macros, where no row meets the edge, and a crowded first
+  row of the strip. An experiment to global route (`runs/port_pins.rst`)
+  kept pins off rowless edges and fixed each diode at its pin: every diode
+  within 20.6 um, timing and congestion no worse. Its patch,
+  `runs/port_pins.patch`, was made at commit 3ff41e4 and applies unchanged
+  at efc64e1; it is not in the flow, and releasing it needs a whole layout
+  again.
+- In release 1.0's layout the partitions' mean `clk` arrivals lay 0.08
+  to 0.30 ns after the top's, against the 0.2 ns offset of the budgets;
+  this layout has not been measured, and no check holds the figure.
+- The kernel check of `kernel_write` takes events taken more than 512
+  cycles before a write's header as finished; the specifications give the
+  descriptor unit no latency bound.
 
 History is in `runs/` (`runs/README.rst` has the table of runs).
 
