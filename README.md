@@ -22,8 +22,8 @@ shown.
 ## Targets and measured figures
 
 The RTL last changed at commit 0233e8d (four fault mends, run record
-`runs/relayout_1ad63da.rst`). Every figure marked `relayout_1ad63da` comes from that run:
-both levels laid out again from an empty build folder with the RTL, flow
+`runs/relayout_1ad63da.rst`). Every figure marked `relayout_1ad63da` comes
+from that run: both levels laid out again from an empty build folder with the RTL, flow
 and constraints of 0233e8d, sign-off record and release runs of each level
 with the bench of efc64e1, and the project's checks.
 
@@ -33,13 +33,13 @@ with the bench of efc64e1, and the project's checks.
 | memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `relayout_1ad63da` |
 | first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `relayout_1ad63da` |
 | testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `relayout_1ad63da` |
-| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (local CI run at efc64e1) | sign-off `mutants`, `relayout_1ad63da` |
+| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, local CI run at efc64e1 |
 | no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `relayout_1ad63da` |
 | partition setup, slow corner | 0 ns | +0.844 ns (sign-off, extracted) | `relayout_1ad63da` |
 | partition hold, fast corner | 0 ns | +0.074 ns (sign-off, extracted) | `relayout_1ad63da` |
 | top setup and hold | 0 ns | setup +0.076 ns (slow), hold +0.007 ns (fast), sign-off record run, extracted, every mode | `relayout_1ad63da` |
 | setup and hold, flat across both levels | 0 ns | not run on this layout by the end of the session | `make flat-timing`, `relayout_1ad63da` |
-| SRAM paths, function mode | 0.5 ns setup slack | flat: not run on this layout; partition alone 0.5 ns kept (`make sram-slack` passed) | `make flat-timing`, `relayout_1ad63da` |
+| SRAM paths, function mode | 0.5 ns setup slack | flat: not run on this layout; the partition alone keeps 0.5 ns on every bank path (`make sram-slack` passed) | `make flat-timing`, `relayout_1ad63da` |
 | SRAM clock pins ahead of their registers | 0 to 0.2 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
 | insertion delay, flat | 5.1 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
 | skew, flat | 0.7 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
@@ -56,8 +56,8 @@ with the bench of efc64e1, and the project's checks.
 | router, antenna and DRC violations | 0 | partition: 0 router, 0 antenna, 0 DRC (main deck) in its release run; top: 0 router and 0 antenna (release run, checks that finished), DRC not finished on this layout | `relayout_1ad63da` |
 
 The plan estimated 17,000 cells a partition and 15,000 for the top. The
-partition came out near it (16,044 synthesized). The top's own logic is
-2.5 times its estimate (36,836 synthesized), mostly the descriptor's
+partition came out near it (16,312 synthesized). The top's own logic is
+2.5 times its estimate (36,813 synthesized), mostly the descriptor's
 products and the 16-beat drain buffers of each partition (first synthesis
 record). Placement adds the tree, repair and hold buffers, scan and the
 antenna diodes; nothing was padded or cut to meet the estimate.
