@@ -126,8 +126,19 @@ Results
   the partition (4 chains of 618 flops).
 - On the top: ``SCAN SHIFT PASS`` (28 chains, 611 to 618 flops), ``RING
   REPLAY PASS`` on the routed netlists (sequences bist, scan, table,
-  drain), ``FLOORPLAN CHECK PASSED``. Flat timing had started and the
-  level checks had not run when the session ended.
+  drain), ``FLOORPLAN CHECK PASSED``.
+- Flat timing, fast and typical corners (the slow corner had not finished
+  when the session ended): setup and hold met in every mode (fast hold
+  +0.046 ns, ``ring_out[3]``), insertion and skew inside their limits
+  (fast ``clk`` skew 0.292 ns), but the SRAM clock window fails at the fast
+  corner in func and bist::
+
+    FAIL  func fast_1p32V_m40C sram_clock u_evt_fifo.u_fifo1.u_sram:
+    RM_IHPSG13_2P_512x32_c2_bm_bist +0.0030 ns (window -0.2 to 0),
+    B_BIST_CLK at 1.378 ns, mean 1.375 ns over 132 registers
+
+  In release 1.0 the same pin came 0.004 ns inside the window. It is in
+  ``signoff/pending``. The level checks had not run.
 - A local CI run at efc64e1 (clean clone, empty HOME): 45 passed, 0
   failed; its top mutant check left 1 of 20 in control (mutant 106, named in
   the test plan).

@@ -38,9 +38,9 @@ with the bench of efc64e1, and the project's checks.
 | partition setup, slow corner | 0 ns | +0.844 ns (sign-off, extracted) | `relayout_1ad63da` |
 | partition hold, fast corner | 0 ns | +0.074 ns (sign-off, extracted) | `relayout_1ad63da` |
 | top setup and hold | 0 ns | setup +0.076 ns (slow), hold +0.007 ns (fast), sign-off record run, extracted, every mode | `relayout_1ad63da` |
-| setup and hold, flat across both levels | 0 ns | not run on this layout by the end of the session | `make flat-timing`, `relayout_1ad63da` |
+| setup and hold, flat across both levels | 0 ns | fast and typical corners met in every mode (hold +0.046 ns fast); the slow corner had not finished | `make flat-timing`, `relayout_1ad63da` |
 | SRAM paths, function mode | 0.5 ns setup slack | flat: not run on this layout; the partition alone keeps 0.5 ns on every bank path (`make sram-slack` passed) | `make flat-timing`, `relayout_1ad63da` |
-| SRAM clock pins ahead of their registers | 0 to 0.2 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
+| SRAM clock pins ahead of their registers | 0 to 0.2 ns | **miss**: at the fast corner the second event FIFO half's clock pin comes 0.003 ns after its registers' mean (func and bist); the slow corner had not finished | `make flat-timing`, `relayout_1ad63da` |
 | insertion delay, flat | 5.1 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
 | skew, flat | 0.7 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
 | static IR drop, top, fed at both ends of its TopMetal2 straps | 1.5% per rail (the top's share) | 1.083% VDD, 1.078% VSS (sign-off `ir` alone on the final database) | sign-off `ir`, `relayout_1ad63da` |
@@ -94,17 +94,20 @@ that fails on the old RTL (test plan, `credits`, `kernel_write` and
 - The top's static IR is now judged with the supply fed only at both ends
   of its TopMetal2 straps, as the chip will feed it: 1.083% on `VDD` and 1.078% on `VSS`, inside the top's 1.5%
   share, with the worst drops in the middle of the strip.
-- `signoff/pending` is empty: the one miss seen, the top's `crossings`, passes
-  at this commit. The top's other checks that had not finished are not
-  misses, but the top is not signed off until a whole release run passes.
+- `signoff/pending` lists one miss of the project's own: flat timing's SRAM
+  clock window at the fast corner (the second FIFO half's clock pin 0.003
+  ns late). The top's `crossings` miss passes at this commit. The top's
+  checks that had not finished are not misses, but the top is not signed
+  off until a whole release run passes.
 
 Known weaknesses:
 
 - The top's margins are thin: setup +0.076 ns at the slow corner and hold
   +0.007 ns at the fast corner (record run). The paths were not read
   this session.
-- Flat timing, with the SRAM clock window, insertion and skew, has not
-  run on this layout; the figures of release 1.0 do not carry over.
+- Flat timing ran at the fast and typical corners only before the session
+  ended; its slow corner, the level checks and `make handoff` are owed on
+  this layout.
 - The flow's own reports count antenna diodes as fanout and list
   partition drivers over 8; sign-off does not count them and passes.
 - The kit's extra DRC rules have not run on this layout at either level: a
