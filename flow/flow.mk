@@ -96,9 +96,9 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 # corner 1.2 times the platform's, the median ratio of extracted to estimated
 # capacitance over 60 long nets of that run; 0.94 at the fast corner, scaled
 # by sign-off's 0.88 against 1.12), repairs to wider margins, and takes the
-# top's own step flow/lmr_top/eco_round2.tcl (port drivers and SRAM input
-# slews). Both rounds run on a fixed eight threads, so that a rerun repeats
-# them.
+# top's own step flow/lmr_top/eco_round2.tcl (port drivers, SRAM input
+# slews and the SRAM clock window, flow/lmr_top/sram_clock_eco.tcl). Both
+# rounds run on a fixed ECO_CORES threads, so that a rerun repeats them.
 ECO_CORES = 12
 TOP_ECO2_VARIANT = $(FLOW_VARIANT)_eco2
 TOP_ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lmr_top/$(TOP_ECO2_VARIANT)
@@ -108,7 +108,7 @@ TOP_ECO2_FLOW = $(ORFS) NUM_CORES=$(ECO_CORES) DESIGN_CONFIG=flow/lmr_top/config
 lmr_top-eco2: lmr_top-eco
 	$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds flow/common/eco.tcl flow/common/eco_parasitics.tcl \
-  flow/lmr_top/eco_round2.tcl
+  flow/lmr_top/eco_round2.tcl flow/lmr_top/sram_clock_eco.tcl
 	rm -rf $(TOP_ECO2_RESULTS)
 	mkdir -p $(TOP_ECO2_RESULTS)
 	cp -p $(TOP_ECO_RESULTS)/* $(TOP_ECO2_RESULTS)/

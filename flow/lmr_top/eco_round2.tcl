@@ -180,6 +180,9 @@ foreach macro [$eco_block getInsts] {
 }
 puts "eco: $cones_sized cells sized up in the cones of SRAM inputs"
 
+# SRAM clock pins into their window on the extracted parasitics
+source flow/lmr_top/sram_clock_eco.tcl
+
 # The cells that this step freed or moved are legalised now, ahead of the
 # repair, so that the repair judges their nets where they will stand. In the
 # first try of this round they were placed only with the repair's own cells,
