@@ -9,11 +9,13 @@ is in the LMR preview engine specification, and what is seen at its ports
 and ring registers is in the LMR interface specification.
 
 Unless another source is named, every figure below was read from run
-``relayout_1ad63da``, in which both levels were laid out again at commit
-1ad63da. Its partition gave SIGNOFF PASS in a release run. Figures that
-still come from run ``make_signoff_fe68ec4``, a ``make signoff`` at commit
-fe68ec4 that gave SIGNOFF PASS at both levels, name that run. Figures that
-come from the constraints or the specifications name those instead.
+``sram_window_6d08a82``, in which both levels gave SIGNOFF PASS in release
+runs. That run kept the layout of run ``relayout_1ad63da`` (both levels laid
+out at commit 0233e8d) and took the top's two ECO rounds again at commit
+6d08a82. The second round now brings the event FIFO's clock pins into their
+window. The partition, and the top's floorplan, pins, supply straps and
+clock tree, are therefore those of ``relayout_1ad63da``. Figures that come
+from the constraints or the specifications name those instead.
 
 Outline and pins
 ----------------
@@ -53,8 +55,8 @@ hand-off is the reference for exact positions.
 The chip keeps clear of the whole outline on every layer:
 
 * The top routes signals on Metal2 to TopMetal1 and its clock nets on
-  Metal4 and Metal5. Sign-off found no net above TopMetal1 and 590.6 um of
-  signal wire on TopMetal1 (run ``make_signoff_fe68ec4``).
+  Metal4 and Metal5. Sign-off found no net above TopMetal1 and 825.9 um of
+  signal wire on TopMetal1 (run ``sram_window_6d08a82``).
 * TopMetal1 power straps run up the strip and the channels, and Metal5
   straps cover the SRAMs.
 * The partitions obstruct Metal1 to TopMetal1 over their whole core.
@@ -95,7 +97,7 @@ budgets, Static IR drop). Measured drops:
 Level                      Limit    VDD      VSS      Source
 =========================  =======  =======  =======  =======================================================
 partition                  1.5%     0.066%   0.072%   sign-off ``lmr_part``
-top                        1.5%     1.083%   1.078%   sign-off ``lmr_top``, ``--only ir``
+top                        1.5%     1.084%   1.078%   sign-off ``lmr_top``
 sum                        3.0%     1.149%   1.150%   the two rows added
 =========================  =======  =======  =======  =======================================================
 
@@ -110,8 +112,8 @@ package is not in these figures and falls to the chip's own budget. The
 top's worst drops lie in the middle of the strip, farthest from both feeds,
 at ``clock_balance_148`` (3424, 204) um on ``VDD`` and at
 ``clkbuf_leaf_2_clk_trunk_net_51`` (3325, 178) um on ``VSS``. The top's row
-comes from a sign-off run of the ``ir`` check alone on the final database,
-and ``make check-levels`` has not run on this layout.
+comes from the top's release sign-off in run ``sram_window_6d08a82``, and
+``make check-levels`` gave the same sums on that run.
 
 Clock insertion
 ---------------
@@ -128,26 +130,26 @@ are taken with the constraints' ``sg13g2_buf_4`` driving each clock port and
 ==============================================  ===============  ===============  ===============  ====================
 Figure (ns)                                     slow             typical          fast             Source
 ==============================================  ===============  ===============  ===============  ====================
-``clk``, mean at the top's registers            2.848            1.849            1.280            sign-off ``lmr_top``
-``clk``, top's port registers about that mean   0.172            0.120            0.098            sign-off ``lmr_top``
-``clk``, insertion over all 16,466 sinks        2.543 to 3.358   1.650 to 2.199   1.144 to 1.545   flat timing
-``clk``, flat skew                              0.521            0.357            0.267            flat timing
-``ring_clk``, mean at the top's registers       3.630            2.392            1.687            sign-off ``lmr_top``
-``ring_clk``, port registers about that mean    0.198            0.132            0.090            sign-off ``lmr_top``
-``ring_clk``, insertion over all 685 sinks      3.255 to 3.858   2.146 to 2.544   1.516 to 1.795   flat timing
-``ring_clk``, flat skew                         0.248            0.164            0.114            flat timing
+``clk``, mean at the top's registers            2.822            1.836            1.273            sign-off ``lmr_top``
+``clk``, top's port registers about that mean   0.211            0.134            0.100            sign-off ``lmr_top``
+``clk``, insertion over all 16,502 sinks        2.480 to 3.309   1.612 to 2.176   1.112 to 1.535   flat timing
+``clk``, flat skew                              0.540            0.375            0.292            flat timing
+``ring_clk``, mean at the top's registers       3.789            2.520            1.782            sign-off ``lmr_top``
+``ring_clk``, port registers about that mean    0.275            0.195            0.141            sign-off ``lmr_top``
+``ring_clk``, insertion over all 840 sinks      3.331 to 4.046   2.201 to 2.722   1.551 to 1.926   flat timing
+``ring_clk``, flat skew                         0.346            0.276            0.201            flat timing
 ==============================================  ===============  ===============  ===============  ====================
 
-All rows are from run ``make_signoff_fe68ec4``, from the top's release
+All rows are from run ``sram_window_6d08a82``, from the top's release
 sign-off and from ``make flat-timing`` on ``base_eco2``, and are the same
 in every mode. Insertion runs from the earliest early arrival to the latest
 late one. The limits are 5.1 ns of insertion and 0.7 ns of skew.
 
-In the flat run the partitions' registers sit at a mean of 3.040 ns on
-``clk`` at the slow corner, 0.192 ns after the top's, within the 0.2 ns
+In the flat run the partitions' registers sit at a mean of 3.054 ns on
+``clk`` at the slow corner, 0.233 ns after the top's, more than the 0.2 ns
 offset that the budgets allow between the levels. The partitions differ.
-``u_part0`` and ``u_part1`` sit at 3.151 and 3.143 ns, about 0.30 ns after
-the top's mean, and ``u_part2`` and ``u_part3`` at 2.940 and 2.926 ns. We
+``u_part0`` and ``u_part1`` sit at 3.107 and 3.109 ns, about 0.29 ns after
+the top's mean, and ``u_part2`` and ``u_part3`` at 3.036 and 2.966 ns. We
 read these means from the clock arrivals that flat timing lists for every
 register (``latency.txt``, the midpoint of early and late), and no check
 holds them. Flat timing times every crossing with the real arrivals and
@@ -247,7 +249,7 @@ reports of both levels, which ``make check-levels`` reads). The tester drives ``
 with that level's ``ring_clk`` flops and passes to its ``clk`` flops through
 one lockup latch, so every chain ends on a ``clk`` flop. The shift
 simulation of the routed netlists passed through all 28 chains (``make
-scan-shift-top``, run ``make_signoff_fe68ec4``). We hand over no test
+scan-shift-top``, run ``sram_window_6d08a82``). We hand over no test
 patterns beyond it.
 
 Memory BIST needs no pins of its own. It runs in mode ``bist``, whose
@@ -256,7 +258,7 @@ and ``clk`` at 100 MHz. One broadcast write of ``COMMAND.BIST`` on the ring
 starts March C- on all 19 macros, and each station reports ``BIST_DONE``
 and one pass bit per macro in its ``STATUS`` (LMR interface specification,
 Ring). The whole run takes 10,528 ``clk`` cycles against a limit of 50,000
-(testbench run ``bist``, sign-off ``bench``, run ``relayout_1ad63da``).
+(testbench run ``bist``, sign-off ``bench``, run ``sram_window_6d08a82``).
 ``evt_ready`` is low from the command's arrival in the core until the run
 ends. Afterwards the FIFO and the image are empty and the crystal table is
 invalid until it is loaded again.
@@ -398,7 +400,7 @@ holds the failing cases: a wrong expected byte, a BIST loop cut to five
 passes and a table sequence without ``TABLE_VALID`` must each fail.
 
 The replays ended in RING REPLAY PASS on the RTL and on the routed
-netlists of run ``make_signoff_fe68ec4``, with these lengths:
+netlists of run ``sram_window_6d08a82``, with these lengths:
 
 =========  ===============  =====  ======================================================  ================
 Sequence   ring_clk cycles  Polls  Other figures                                           Bound in file
@@ -406,7 +408,7 @@ Sequence   ring_clk cycles  Polls  Other figures                                
 ``bist``   3,128            59     12,524 ``clk`` cycles, 10,708 of them from the BIST     11,532
                                    command to the last pass bits, against the
                                    specification's 50,000
-``scan``   1,594                   640 shift cycles, ``scan_out`` changing in 442 of       1,594
+``scan``   1,594                   640 shift cycles, ``scan_out`` changing in 415 of       1,594
                                    them on the netlists (the RTL has no chains)
 ``table``  668                     16 entries                                              668
 ``drain``  2,570            169    8,192 beats                                             5,342
@@ -512,7 +514,9 @@ The manifest refuses a file that is missing or empty, or that differs from
 what sign-off judged, and the GDS check refuses a partition cell without
 content (``make test-handoff`` holds its failing cases).
 
-``make handoff`` has not run on the layout of run ``relayout_1ad63da``.
+``make handoff`` ran on the layout of run ``sram_window_6d08a82`` after
+its sign-off runs. It wrote 25 files, and the GDS check and the manifest
+check passed, in 119 s.
 
 Note that the SDCs source the sign-off command's ``/opt/signoff/sdc.tcl``
 for ``at_mean_arrival``. A chip timing run without that file replaces the
@@ -531,13 +535,13 @@ both levels, clock pins included. The final databases hold 1,264 of them in
 each partition and 780 at the top. They go in after the repair at global
 routing, because that repair counts a diode as a load and would split the
 net for fanout. Sign-off passed antenna, DRC and LVS at the partition with
-them, and at the top in run ``make_signoff_fe68ec4``.
+them, and at the top in run ``sram_window_6d08a82``.
 
 The top's own pins face the same question from the chip's routing. Each top
 port reaches exactly one standard cell inside the top and no partition or
 SRAM pin, and each input also reaches its own diode. The router's antenna
 repair left no diode on a port net. We read the table below with OpenROAD
-from the top's final database of run ``relayout_1ad63da``
+from the top's final database of run ``sram_window_6d08a82``
 (``lmr_top/base_eco2/6_final.odb``).
 
 ===========================  ==================================================================  ==========  ============
@@ -579,23 +583,26 @@ port's net, the branch to the diode included.
 Known weaknesses
 ----------------
 
-* The top's setup slack was +0.031 ns at the slow corner in run
-  ``make_signoff_fe68ec4``. Every one of the
-  worst paths runs from the kernel configuration registers
-  (``u_ctrl.ker_b``) beside the ring station, about 1 mm along the strip,
-  into the descriptor's shared multipliers. Holding those registers beside
-  the multipliers during global placement (``KER_ANCHOR=1``, run
-  ``ker_anchor``) gave +0.059 ns in one build on other thread counts. One
-  build does not establish the gain, so it is off by default and not in the
-  released layout.
-* The event FIFO's clock pins come 0.004 ns inside the late edge of their
-  window at the fast corner, and 0.029 ns at the slow corner (flat timing,
-  run ``make_signoff_fe68ec4``).
+* The top's setup slack is +0.076 ns at the slow corner in run
+  ``sram_window_6d08a82``. Every one of the worst paths starts at the
+  descriptor's phase counter (``u_descriptor.phase``). They end at the
+  line-of-response unit vector, the time-of-flight clock gate and point,
+  the shared multipliers and the FIFO's ``evt_ready`` register. In an
+  earlier layout the worst paths started at the kernel configuration
+  registers (``u_ctrl.ker_b``) beside the ring station. Holding those
+  registers beside the multipliers during global placement
+  (``KER_ANCHOR=1``, run ``ker_anchor``) gave +0.059 ns in one build on
+  other thread counts. One build does not establish the gain, so it is off
+  by default and not in the released layout.
+* The event FIFO's clock pins come 0.038 ns inside the late edge of their
+  window at the fast corner, and 0.098 ns at the slow corner (flat timing,
+  run ``sram_window_6d08a82``). Bank 3 of every partition comes 0.028 ns
+  inside it at the fast corner.
 * The flow's own reports count antenna diodes as fanout and list 21
   partition drivers over 8. Sign-off does not count them and passes.
 * The kit's extra DRC rules have not run on either level's layout, since a
   release run leaves them out above 10,000 cells. The main rules passed at
-  the partition.
+  both levels.
 * The SRAM clock tuning estimates the whole level again for every trial.
   The whole tree stages took 36.7 minutes in the partition and 33.7 in the
   top (run ``relayout_1ad63da``). The tuning itself was last timed in run
@@ -603,15 +610,14 @@ Known weaknesses
 * The hand-off constraints source the sign-off command's own ``sdc.tcl``
   (Hand-off views). The Liberty views of both levels are written from one
   extraction, the flow's, at every corner.
-* Sign-off's mutant check leaves 3 of 30 and 3 of 20 alive at the partition,
-  and left 1 of 20 at the top in run ``make_signoff_fe68ec4``. The
-  specification's test plan gives the reason for each but partition mutants
-  12 and 102, which came with the ring station's mended write handling. The BIST read-back mutants are caught only by the stuck-bit runs
+* Sign-off's mutant check leaves 2 of 30 and 2 of 20 alive at the partition,
+  and 1 of 20 at the top in run ``sram_window_6d08a82``. The
+  specification's test plan gives the reason for each. The BIST read-back mutants are caught only by the stuck-bit runs
   of ``make bench-extra``, which sign-off does not count.
 * The port diodes of 77 inputs stand 28 to 307 um from their pins
   (Antennas).
-* The partitions' mean ``clk`` arrivals lay 0.08 to 0.30 ns after the top's
-  in run ``make_signoff_fe68ec4`` (Clock insertion), against the 0.2 ns offset of the budgets. The flat
+* The partitions' mean ``clk`` arrivals lie 0.14 to 0.29 ns after the top's
+  in run ``sram_window_6d08a82`` (Clock insertion), against the 0.2 ns offset of the budgets. The flat
   skew and flat timing, which the chip relies on, pass.
 * We have not run the kit's DRC with a neighbour abutted
   (Outline and pins).

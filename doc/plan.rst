@@ -655,8 +655,9 @@ the present RTL, on the bench before ``ring_after_reset`` swept the ring
 station's reset boundary, by its number in that draw, with what answers it.
 With them, the check leaves 2 of 30 and 2 of 20 at the partition and
 0 of 30 and 1 of 20 at the top (sign-off ``mutants`` check, the partition's
-in the release run of ``relayout_1ad63da`` and the top's in a local CI run
-at efc64e1).
+in the release runs of ``relayout_1ad63da`` and ``sram_window_6d08a82``,
+the top's in a local CI run at efc64e1 and in the release run of
+``sram_window_6d08a82``).
 
 .. list-table::
    :header-rows: 1

@@ -239,3 +239,12 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router at both levels; partition 0 antenna, 0 DRC (main deck), SIGNOFF PASS; top 0 antenna, DRC not finished
      - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - sram_window_6d08a82
+     - the top's ECO rounds again on the layout of relayout_1ad63da, round 2 with the SRAM clock window step (6d08a82; variant base_eco2, 12 threads)
+     - release sign-off of both levels (SIGNOFF PASS), flat timing in every mode and corner, every project check, make handoff
+     - +0.076 (top, slow); partition +0.844
+     - 0.00
+     - +0.006 (top, fast); partition +0.074
+     - 0
+     - 0 router, 0 antenna, 0 DRC (main deck) at both levels
+     - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um

@@ -11,10 +11,10 @@ The design is for IHP SG13G2 at 100 MHz, with 19 SRAM macros, memory BIST
 and scan. Chip integration takes `lmr_top` as a hard macro
 (`doc/integration.rst`).
 
-![lmr_top assembled](runs/relayout_1ad63da.png)
+![lmr_top assembled](runs/sram_window_6d08a82.png)
 
 The assembled top from its final GDS (`make lmr_top-picture-gds`, run
-`relayout_1ad63da`): four partitions in one row, each with its four banks
+`sram_window_6d08a82`): four partitions in one row, each with its four banks
 and its logic, over the logic strip with the event FIFO halves and the
 crystal table against its south edge. Metal2 to Metal4 and TopMetal1 are
 shown.
@@ -22,38 +22,42 @@ shown.
 ## Targets and measured figures
 
 The RTL last changed at commit 0233e8d (four fault mends, run record
-`runs/relayout_1ad63da.rst`). Every figure marked `relayout_1ad63da` comes
-from that run: both levels laid out again from an empty build folder with the RTL, flow
-and constraints of 0233e8d, sign-off record and release runs of each level
-with the bench of efc64e1, and the project's checks.
+`runs/relayout_1ad63da.rst`). Run `relayout_1ad63da` laid out both levels
+again from an empty build folder with the RTL, flow and constraints of
+0233e8d. Run `sram_window_6d08a82` (`runs/sram_window_6d08a82.rst`) took
+that layout and ran the top's second ECO round again, with the SRAM clock
+window step of 6d08a82. It then ran sign-off record and release runs of
+both levels and every project check. Figures marked `sram_window_6d08a82`
+come from that run. The partition and the top up to its first ECO round
+are those of `relayout_1ad63da`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, `relayout_1ad63da` |
-| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence | `make bench`, `make ring-replay`, `relayout_1ad63da` |
-| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `relayout_1ad63da` |
-| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `relayout_1ad63da` |
-| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, local CI run at efc64e1 |
-| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `relayout_1ad63da` |
-| partition setup, slow corner | 0 ns | +0.844 ns (sign-off, extracted) | `relayout_1ad63da` |
-| partition hold, fast corner | 0 ns | +0.074 ns (sign-off, extracted) | `relayout_1ad63da` |
-| top setup and hold | 0 ns | setup +0.076 ns (slow), hold +0.007 ns (fast), sign-off record run, extracted, every mode | `relayout_1ad63da` |
-| setup and hold, flat across both levels | 0 ns | fast and typical corners met in every mode (hold +0.046 ns fast); the slow corner had not finished | `make flat-timing`, `relayout_1ad63da` |
-| SRAM paths, function mode | 0.5 ns setup slack | flat: not run on this layout; the partition alone keeps 0.5 ns on every bank path (`make sram-slack` passed) | `make flat-timing`, `relayout_1ad63da` |
-| SRAM clock pins ahead of their registers | 0 to 0.2 ns | **miss**: at the fast corner the second event FIFO half's clock pin comes 0.003 ns after its registers' mean (func and bist); the slow corner had not finished | `make flat-timing`, `relayout_1ad63da` |
-| insertion delay, flat | 5.1 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
-| skew, flat | 0.7 ns | not run on this layout | `make flat-timing`, `relayout_1ad63da` |
-| static IR drop, top, fed at both ends of its TopMetal2 straps | 1.5% per rail (the top's share) | 1.083% VDD, 1.078% VSS (sign-off `ir` alone on the final database) | sign-off `ir`, `relayout_1ad63da` |
-| static IR drop, both levels | 3% per rail | 1.149% VDD, 1.150% VSS (partition 0.066/0.072% plus top; `make check-levels` not run on this layout) | `make check-levels`, `relayout_1ad63da` |
-| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `relayout_1ad63da` |
-| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `relayout_1ad63da` |
-| partition utilization | 52% | 52.1% (the check's projected figure) | `make check-floorplan`, `relayout_1ad63da` |
-| partition aspect | 3:2 | 1.500 | `make check-floorplan`, `relayout_1ad63da` |
+| throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, sign-off `bench`, `sram_window_6d08a82` |
+| memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence (RTL and routed netlists) | `make bench`, `make ring-replay`, `make ring-replay-netlist`, `sram_window_6d08a82` |
+| first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `sram_window_6d08a82` |
+| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `sram_window_6d08a82` |
+| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `sram_window_6d08a82` |
+| no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `sram_window_6d08a82` |
+| partition setup, slow corner | 0 ns | +0.844 ns (sign-off, extracted) | `sram_window_6d08a82` |
+| partition hold, fast corner | 0 ns | +0.074 ns (sign-off, extracted) | `sram_window_6d08a82` |
+| top setup and hold | 0 ns | setup +0.076 ns (slow), hold +0.006 ns (fast, output hold of `ring_out[3]`), sign-off release run, extracted, every mode | `sram_window_6d08a82` |
+| setup and hold, flat across both levels | 0 ns | met in every mode and corner: setup +0.076 ns (slow), hold +0.046 ns (fast) | `make flat-timing`, `sram_window_6d08a82` |
+| SRAM paths, function mode | 0.5 ns setup slack | 1.398 ns worst, flat at the slow corner | `make flat-timing`, `sram_window_6d08a82` |
+| SRAM clock pins ahead of their registers | 0 to 0.2 ns | 0.028 to 0.147 ns over all 19 macros, modes and corners | `make flat-timing`, `sram_window_6d08a82` |
+| insertion delay, flat | 5.1 ns | 3.309 ns on `clk`, 4.046 ns on `ring_clk` (slow) | `make flat-timing`, `sram_window_6d08a82` |
+| skew, flat | 0.7 ns | 0.540 ns on `clk`, 0.346 ns on `ring_clk` (slow) | `make flat-timing`, `sram_window_6d08a82` |
+| static IR drop, top, fed at both ends of its TopMetal2 straps | 1.5% per rail (the top's share) | 1.084% VDD, 1.078% VSS | sign-off `ir`, `sram_window_6d08a82` |
+| static IR drop, both levels | 3% per rail | 1.149% VDD, 1.150% VSS (partition 0.066/0.072% plus top) | `make check-levels`, `sram_window_6d08a82` |
+| die area, partition | 2,770,000 um2 | 2,762,968 um2 (2030.40 x 1360.80 um) | sign-off `goals`, `sram_window_6d08a82` |
+| die area, top | 14,400,000 um2 | 14,339,316 um2 (8264.64 x 1735.02 um) | sign-off `goals`, `sram_window_6d08a82` |
+| partition utilization | 52% | 52.1% (the check's projected figure) | `make check-floorplan`, `sram_window_6d08a82` |
+| partition aspect | 3:2 | 1.500 | `make check-floorplan`, `sram_window_6d08a82` |
 | channels between partitions | 50 um | 40 um | `lmr_top_place` |
-| placed cells, about 83,000 in the plan | none | partition 21,632; top 48,327; four partitions and the top 134,855 (antenna diodes included; fill and macros not counted) | `relayout_1ad63da` |
-| scan chain lengths | within 10% | 611 to 618 flops over all 28 chains | `make check-floorplan`, `relayout_1ad63da` |
-| scan shift through every chain | every chain | 28 of 28 chains (611 to 618 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `relayout_1ad63da` |
-| router, antenna and DRC violations | 0 | partition: 0 router, 0 antenna, 0 DRC (main deck) in its release run; top: 0 router and 0 antenna (release run, checks that finished), DRC not finished on this layout | `relayout_1ad63da` |
+| placed cells, about 83,000 in the plan | none | partition 21,632; top 48,327; four partitions and the top 134,855 (antenna diodes included; fill and macros not counted) | sign-off `placement`, `sram_window_6d08a82` |
+| scan chain lengths | within 10% | 611 to 618 flops over all 28 chains (1.011) | `make check-levels`, `sram_window_6d08a82` |
+| scan shift through every chain | every chain | 28 of 28 chains (611 to 618 flops), and 4 of 4 in the partition alone | `make scan-shift-part`, `make scan-shift-top`, `sram_window_6d08a82` |
+| router, antenna and DRC violations | 0 | 0 router, 0 antenna and 0 DRC (main deck) at both levels, in their release runs | `sram_window_6d08a82` |
 
 The plan estimated 17,000 cells a partition and 15,000 for the top. The
 partition came out near it (16,312 synthesized). The top's own logic is
@@ -72,54 +76,55 @@ core reset was dropped when the station held one from the reset, and a
 partition's `ID` read as partition 0's during a reset. Each has a bench run
 that fails on the old RTL (test plan, `credits`, `kernel_write` and
 `ring_after_reset`). The released layout predates these mends. Run
-`relayout_1ad63da` laid out both levels again:
+`relayout_1ad63da` laid out both levels again, and run
+`sram_window_6d08a82` took the top's second ECO round again on that layout
+with a step that brings every SRAM's clock pins into their window on the
+extracted parasitics (`flow/lmr_top/sram_clock_eco.tcl`, commit 6d08a82):
 
-- `lmr_part`: **SIGNOFF PASS** in a release run at efc64e1 (30 passed,
-  `lock` and `record` among them), setup +0.844 ns, hold +0.074 ns.
-- `lmr_top`: not signed off on this layout. Its record run (the figure
-  checks alone) passed: setup +0.076 ns, hold +0.007 ns, 111.27 mW, routing
-  clean. Its release run at 1ad63da failed `crossings`: each partition's
-  `rst_n` now also resets a `ring_clk` copy of it inside the partition's
-  ring station, which the top's configuration did not list. The entry is
-  added at this commit, and `--only crossings` passes with it (14 of 14).
-  Of that release run, `lock`, `design`, `size`, `equiv`, `structure`,
-  `bench`, `placement`, `grid`, `antenna`, `parasitics`, `electrical`,
-  `slack`, `corners` and `coverage` had passed when the session ended, and
-  the rest had not finished. A whole release run of the top is still
-  owed.
-- Project checks passed: bench and bench extras, four-state, ring replay on
-  the RTL, SRAM slack and the partition's scan shift, the top's scan shift (28 chains), ring replay on the routed
-  netlists and the floorplan check. Flat timing and the level checks had
-  not finished on this layout.
-- The top's static IR is now judged with the supply fed only at both ends
-  of its TopMetal2 straps, as the chip will feed it: 1.083% on `VDD` and 1.078% on `VSS`, inside the top's 1.5%
-  share, with the worst drops in the middle of the strip.
-- `signoff/pending` lists one miss of the project's own: flat timing's SRAM
-  clock window at the fast corner (the second FIFO half's clock pin 0.003
-  ns late). The top's `crossings` miss passes at this commit. The top's
-  checks that had not finished are not misses, but the top is not signed
-  off until a whole release run passes.
+- `lmr_part`: **SIGNOFF PASS** in a release run (30 passed, `lock` and
+  `record` among them), setup +0.844 ns, hold +0.074 ns.
+- `lmr_top`: **SIGNOFF PASS** in a release run (31 passed, `lock`,
+  `record`, `crossings`, `drc`, `lvs` and `ir` among them), setup +0.076
+  ns, hold +0.006 ns, 111.28 mW.
+- Flat timing passes in every mode at the slow, typical and fast corners,
+  the SRAM clock window included. The second event FIFO half, 0.003 ns late
+  at the fast corner in `relayout_1ad63da`, now comes 0.038 ns ahead of its
+  registers there and 0.098 ns at the slow corner.
+- Every project check passed on this layout: bench and bench extras,
+  four-state, ring replay on the RTL and on the routed netlists, SRAM
+  slack, scan shift of both levels (28 chains), the floorplan check, flat
+  timing, the level checks and `make handoff` (25 files).
+- The top's static IR is judged with the supply fed only at both ends of
+  its TopMetal2 straps, as the chip will feed it: 1.084% on `VDD` and
+  1.078% on `VSS`, inside the top's 1.5% share.
+- `signoff/pending` is empty.
 
 Known weaknesses:
 
-- The top's margins are thin: setup +0.076 ns at the slow corner and hold
-  +0.007 ns at the fast corner (record run). The paths were not read
-  this session.
-- Flat timing ran at the fast and typical corners only before the session
-  ended; its slow corner, the level checks and `make handoff` are owed on
-  this layout.
+- The top's margins are thin: setup +0.076 ns at the slow corner, with
+  every worst path starting at the descriptor's phase counter, and hold
+  +0.006 ns at the fast corner, the output hold of `ring_out[3]` against
+  the ring budget's 0 ns outside delay (release run). Flat timing, which
+  counts the real clock arrivals, gives that port +0.046 ns.
+- At the fast corner, bank 3 of every partition comes only 0.028 ns ahead
+  of its registers, inside the SRAM clock window (0 to 0.2 ns ahead).
+- The partitions' mean `clk` arrivals lie 0.14 to 0.29 ns after the top's
+  at the slow corner (0.233 ns for all four together), against the 0.2 ns
+  offset that the budgets give between the levels. The requirement, flat
+  skew of at most 0.7 ns, is met at 0.540 ns, and no check holds the
+  offset itself.
 - The flow's own reports count antenna diodes as fanout and list
   partition drivers over 8; sign-off does not count them and passes.
-- The kit's extra DRC rules have not run on this layout at either level: a
-  release run leaves them out above 10,000 cells, and they take hours (on
-  release 1.0's partition layout they ran with no marker in 9,271 s, run
-  `make_signoff_c584b08`; on the top they have never run). The main rules
-  pass at both levels.
-- `make signoff` as one target has not run at this commit. Its steps ran
-  one by one on the same layout (run record), because its release runs
-  compare with `runs/signoff.csv`, which this layout had to write first.
-  `make handoff` has not run on this layout; the hand-off of release 1.0 is
-  of the old layout.
+- The kit's extra DRC rules have not run on this layout at the top: a
+  release run leaves them out above 10,000 cells, and they take hours. On
+  the partition they ran in this session beside the sign-off runs (see the
+  run record). The main rules pass at both levels.
+- `make signoff` as one target has not run on this layout. Its steps ran
+  one by one (run record `runs/sram_window_6d08a82.rst`), because its
+  release runs compare with `runs/signoff.csv`, which each layout must
+  write first. The build folder of `relayout_1ad63da` was used again, and
+  the flow goes by file dates, so the top's ECO rounds ran again but not
+  its earlier stages.
 - The SRAM clock tuning estimates the whole level again for every trial;
   the partition's tree stage took 36.7 minutes and the top's 33.7.
 - The top's static IR figure assumes that the chip feeds both ends of every
@@ -130,20 +135,18 @@ Known weaknesses:
   and 0 of 30 and 1 of 20 at the top; the specification's test plan gives each
   its reason. The BIST read-back mutant is caught only by the stuck-bit
   runs of `make bench-extra`, which sign-off does not count.
-- In release 1.0's layout placement moved the diodes of 82 top inputs 29 to
-  302 um from their pins, while the top's LEF gives their diffusion at the
-  pin (integration notes, Antennas). The flow that placed them is
-  unchanged, and this layout was not measured for it. The cause is pins
-  beside the top macros, where no row meets the edge, and a crowded first
-  row of the strip. An experiment to global route (`runs/port_pins.rst`)
-  kept pins off rowless edges and fixed each diode at its pin: every diode
-  within 20.6 um, timing and congestion no worse. Its patch,
-  `runs/port_pins.patch`, was made at commit 3ff41e4 and applies unchanged
-  at efc64e1; it is not in the flow, and releasing it needs a whole layout
-  again.
-- In release 1.0's layout the partitions' mean `clk` arrivals lay 0.08
-  to 0.30 ns after the top's, against the 0.2 ns offset of the budgets;
-  this layout has not been measured, and no check holds the figure.
+- Placement moved the diodes of 77 top inputs 28 to 307 um from their pins,
+  while the top's LEF gives their diffusion at the pin (integration notes,
+  Antennas). The cause is pins beside the top macros, where no row meets the
+  edge, and a crowded first row of the strip. An experiment to global route
+  (`runs/port_pins.rst`) kept pins off rowless edges and fixed each diode
+  at its pin: every diode within 20.6 um, timing and congestion no worse.
+  Its patch, `runs/port_pins.patch`, was made at commit 3ff41e4 and applies
+  unchanged at efc64e1; it is not in the flow, and releasing it needs a
+  whole layout again.
+- The SRAM clock window step of the top's ECO repeats the procedures of the
+  tree stage's tuning (`flow/lmr_part/sram_clock.tcl`) that hang a pin
+  group from a net, so that the tree stage of this layout stays as it ran.
 - The kernel check of `kernel_write` takes events taken more than 512
   cycles before a write's header as finished; the specifications give the
   descriptor unit no latency bound.
