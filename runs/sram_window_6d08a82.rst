@@ -43,7 +43,7 @@ second ECO round.
   - then ``make check-levels`` and ``make handoff``.
 - The kit's extra DRC rules on the partition: ``signoff run
   signoff/lmr_part.toml --only drc -j 2`` (not a release run, so the extra
-  rules are in), started at 19:18.
+  rules are in), started at 19:18 and stopped unfinished at 22:40.
 
 The step in round 2
 -------------------
@@ -153,8 +153,10 @@ Not run, and weak spots
 - ``make signoff`` as one target did not run. Its steps ran one by one on
   this layout, as listed above.
 - The kit's extra DRC rules did not run on the top. On the partition their
-  run had not finished when this record was written (about 2.6 hours on
-  release 1.0's partition layout, run ``make_signoff_c584b08``).
+  run (``--only drc``, 2 threads) had not finished after 3 hours 20 minutes
+  and was stopped at 22:40, so it gave no result; on release 1.0's
+  partition layout the same rules took about 2.6 hours (run
+  ``make_signoff_c584b08``).
 - The worst hold at the top is 5.7 ps: the output hold of ``ring_out[3]``
   at the fast corner, against the ring budget's 0 ns of outside delay.
 - At the fast corner, bank 3 of every partition stands only 0.028 ns ahead

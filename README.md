@@ -115,10 +115,11 @@ Known weaknesses:
   offset itself.
 - The flow's own reports count antenna diodes as fanout and list
   partition drivers over 8; sign-off does not count them and passes.
-- The kit's extra DRC rules have not run on this layout at the top: a
+- The kit's extra DRC rules have not run to the end on this layout: a
   release run leaves them out above 10,000 cells, and they take hours. On
-  the partition they ran in this session beside the sign-off runs (see the
-  run record). The main rules pass at both levels.
+  the partition a run of them was stopped unfinished after 3 hours 20
+  minutes (run record); on the top they have never run. The main rules pass
+  at both levels.
 - `make signoff` as one target has not run on this layout. Its steps ran
   one by one (run record `runs/sram_window_6d08a82.rst`), because its
   release runs compare with `runs/signoff.csv`, which each layout must
