@@ -67,8 +67,9 @@ The tool's lines:
 - ``SIGNOFF PASS lmr_part: 28 passed; not applicable: lock, frozen, rebuilt,
   levels, goals, faults``
 - ``SIGNOFF PASS lmr_top: 30 passed; not applicable: lock, frozen, rebuilt,
-  faults``. The ``lock`` check reads ``there is no ../shared/lock, so nothing
-  was compared``: the clone stands outside the project's working folder.
+  faults``. The ``lock`` check found no locked limits beside the clone to
+  compare with, since the clone stands outside the project's working
+  folder.
 - ``figures: ... setup_slack_ns=0.073411 hold_slack_ns=0.072509
   timed_endpoints=67663 ...`` (top); ``setup_slack_ns=0.64608
   hold_slack_ns=0.055228`` (partition). Every figure is the one in
