@@ -22,7 +22,7 @@ ci:
 
 ci-function: model-selftest
 	$(MAKE) --no-print-directory lock-design-bench CI_CHECKS=lock,design,bench,coverage,mutants SIGNOFF_CORES=8
-	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench test-handoff ring-sequences ring-replay test-ring-replay
+	$(MAKE) --no-print-directory fourstate test-fourstate test-check-levels test-bench bench-table-fault test-handoff ring-sequences ring-replay test-ring-replay
 
 # The flow's own makefile writes some results as side effects of others, so
 # it runs one job at a time whatever the outer level does.

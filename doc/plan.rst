@@ -617,7 +617,12 @@ FAIL. The runs are listed in the design files of both levels.
        reload, pass bits held after events and a drain
    * - ``table``
      - a crystal-table write during full-rate traffic against the events'
-       reads, the drop counters
+       reads, the drop counters; then, with events back to back from a
+       full FIFO, every entry written again with its own value, over and
+       over, with a random gap of 0 to 15 ``clk`` cycles before each write
+       and a ``ring_clk`` that is not exactly four ``clk`` periods, so that
+       the table takes the data at every phase of an event's two reads;
+       the drained image must be that of the table for every event
    * - ``overlap``
      - one partition's own BIST against events and a drain, a second
        ``DRAIN`` or ``BIST`` while one runs, BIST while a partition is held
@@ -645,8 +650,8 @@ FAIL. The runs are listed in the design files of both levels.
 
 ``make bench-extra`` adds runs that sign-off does not make: ``LANES`` = 2
 (``workload``, ``credits`` and ``collisions``),
-a stuck read bit in one macro during BIST, and the first-slot latency
-probe. The stuck-bit runs force a macro's read data inside the design,
+a stuck read bit in one macro during BIST, the first-slot latency
+probe, and ``table`` on a copy of the RTL with a table-write fault (below). The stuck-bit runs force a macro's read data inside the design,
 which a sign-off bench may not do.
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
@@ -725,3 +730,19 @@ the top's in a local CI run at efc64e1 and in the release run of
        the forwarding muxes take a sum only when its write flag is set.
        Sign-off proved the same change to ``row_dj`` (top mutant 98)
        equivalent.
+
+A table write that does not wait for a cycle without a read (``writing``
+as ``write_pending || !reading`` in ``lmr_crystal_table.sv``, a fault
+outside the default draw) fails only ``table``, in its rewrites. A write
+that lands on one of an event's two reads takes the macro's port in that
+cycle, so the read is lost and the crystal register takes the macro's
+last output. ``make bench-table-fault`` applies the fault to a copy of
+the RTL and expects ``table`` to fail. At seeds 1 to 5 the fault failed
+``table`` every time, and a probe in a copy of the bench counted 15 to
+33 cycles per run in which a pending write met a read on the correct
+RTL. The same fault also writes the last entry again in every cycle with
+neither a read nor a pending write. With the write enabled, that entry
+already holds that value. A ``TABLE_DATA`` write lost during BIST would
+land after the march, but the table is undefined after BIST until the
+host loads it, and its first write replaces the held address and data.
+No output can show that part.

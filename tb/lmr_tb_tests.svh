@@ -811,6 +811,58 @@
       if (!fits)
         fail($sformatf("partition %0d EVENT_COUNT %0d fits no split of the events", p, completed));
     end
+    table_rewrites(half);
+  endtask
+
+  // Every entry is written again with its own value while events run back to back from a full FIFO. A random
+  // gap before each write, and a ring clock that is not exactly four clk periods, move the cycle at which the
+  // table takes the data through every phase of an event's two reads. Writes every 32 clk cycles at exactly
+  // four clk periods a ring cycle would keep one phase.
+  task automatic table_rewrites(int half);
+    int start;
+    int first;
+    int last;
+    int writes;
+    longint stop_cycle;
+    if (ring_period == 4.0 * clk_period) begin
+      ring_period = 4.0 * clk_period * 1.0025;
+      $display("ring_clk moved to %0.3f ns", ring_period);
+    end
+    start = board.base[0];
+    source_start(0, half, 1);
+    wait_accepted(start + 32, 5000);
+    stop_cycle = cycle + (half - 16) * 16;
+    writes = 0;
+    while (cycle < stop_cycle) begin
+      int entry;
+      entry = writes % crystal_count;
+      if (entry == 0)
+        reg_write(0, REG_TABLE_ADDR, 32'h0);
+      repeat ($urandom_range(0, 15))
+        @(posedge clk);
+      reg_write(0, REG_TABLE_DATA, (entry == setup[3]) ? setup[4] : crystals[entry]);
+      writes++;
+    end
+    wait_fifo_empty(20000);
+
+    drain_expected = 1;
+    drain_done = 0;
+    drain_beats = 0;
+    drn_mode = 1;
+    reg_write(0, REG_COMMAND, COMMAND_DRAIN);
+    stop_cycle = cycle + 40000;
+    while (!drain_done && drain_beats < DRAIN_BEATS && cycle < stop_cycle)
+      @(posedge clk);
+    drain_expected = 0;
+    if (!drain_done) begin
+      fail("table rewrites: drain did not finish");
+      return;
+    end
+    $display("table rewrites: %0d entry writes while events %0d to %0d ran", writes, start, accepted_count - 1);
+    board.check_split("table rewrites", first, last);
+    if (first != start)
+      fail($sformatf("table rewrites: the image is not that of the new table for events %0d to %0d", start,
+                     accepted_count - 1));
   endtask
 
   // DROP COUNTERS

@@ -80,4 +80,19 @@ bench-latency:
 	$(BENCH_OUT)/latency/obj/Vlmr_latency_tb +test=collisions +period_ns=10 > $(BENCH_OUT)/logs/latency.log 2>&1; \
 	  grep -h "latency\|BENCH" $(BENCH_OUT)/logs/latency.log; grep -q "latency PASS" $(BENCH_OUT)/logs/latency.log
 
-bench-extra: bench-lanes2 bench-bist-fault bench-latency
+# A table write that does not wait for a cycle without a read must fail the table run.
+.PHONY: bench-table-fault
+bench-table-fault:
+	@mkdir -p $(BENCH_OUT)/table_fault $(BENCH_OUT)/logs
+	sed 's/assign writing = write_pending && !reading;/assign writing = write_pending || !reading;/' \
+	  rtl/lmr_crystal_table.sv > $(BENCH_OUT)/table_fault/lmr_crystal_table.sv
+	! cmp -s rtl/lmr_crystal_table.sv $(BENCH_OUT)/table_fault/lmr_crystal_table.sv
+	$(BENCH_VERILATOR) --top-module lmr_tb -Mdir $(BENCH_OUT)/table_fault/obj $(BENCH_MODELS) \
+	  $(filter-out rtl/lmr_crystal_table.sv,$(BENCH_RTL)) $(BENCH_OUT)/table_fault/lmr_crystal_table.sv $(BENCH_FILES) \
+	  > $(BENCH_OUT)/table_fault/build.log 2>&1 || (tail -20 $(BENCH_OUT)/table_fault/build.log; false)
+	$(BENCH_OUT)/table_fault/obj/Vlmr_tb +test=table +period_ns=10 > $(BENCH_OUT)/logs/table_fault.log 2>&1; true
+	@echo "table write on a read cycle: $$(grep -v "^- " $(BENCH_OUT)/logs/table_fault.log | tail -1)"
+	grep -q "^ERROR .*table rewrites: no point splits" $(BENCH_OUT)/logs/table_fault.log
+	grep -qx "BENCH FAIL" $(BENCH_OUT)/logs/table_fault.log
+
+bench-extra: bench-lanes2 bench-bist-fault bench-latency bench-table-fault

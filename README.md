@@ -179,9 +179,10 @@ OpenSTA, OpenROAD, KLayout and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the four-state run, the failing cases of the level, hand-off and ring-replay checks, the ring sequences replayed on the RTL, the partition flow through detailed placement with the floorplan and grid checks, the partition's views, and early sign-off runs on both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the four-state run, the table-write fault run, the failing cases of the level, hand-off and ring-replay checks, the ring sequences replayed on the RTL, the partition flow through detailed placement with the floorplan and grid checks, the partition's views, and early sign-off runs on both levels |
 | `make bench` | the testbench's runs on the RTL, with their figures; it fails unless every run ends in BENCH PASS (`make test-bench`: its failing case) |
-| `make bench-extra` | `LANES` = 2, stuck-bit BIST and first-slot latency runs |
+| `make bench-extra` | `LANES` = 2, stuck-bit BIST, first-slot latency and table-write fault runs |
+| `make bench-table-fault` | the `table` run on a copy of the RTL whose table write does not wait for a cycle without a read; it passes when that run fails |
 | `make lmr_part-place`, `make lmr_top-place` | a level through detailed placement |
 | `make lmr_top-eco`, `make lmr_top-eco2` | the routed top's two ECO rounds (repair on sign-off-like extraction), variants `<variant>_eco` and `<variant>_eco2`; sign-off and the checks read the second |
 | `make check-floorplan`, `make sram-slack` | the project's floorplan and SRAM slack checks |
