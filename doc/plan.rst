@@ -662,7 +662,7 @@ With them, the check leaves 2 of 30 and 2 of 20 at the partition and
 0 of 30 and 1 of 20 at the top (sign-off ``mutants`` check, the partition's
 in the release runs of ``relayout_1ad63da`` and ``sram_window_6d08a82``,
 the top's in a local CI run at efc64e1 and in the release run of
-``sram_window_6d08a82``).
+``sram_window_6d08a82``, both levels' in a local CI run at 5b750fd).
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +740,7 @@ last output. ``make bench-table-fault`` applies the fault to a copy of
 the RTL and expects ``table`` to fail. At seeds 1 to 5 the fault failed
 ``table`` every time, and a probe in a copy of the bench counted 15 to
 33 cycles per run in which a pending write met a read on the correct
-RTL. The same fault also writes the last entry again in every cycle with
+RTL (run ``table_rewrites_5b750fd``). The same fault also writes the last entry again in every cycle with
 neither a read nor a pending write. With the write enabled, that entry
 already holds that value. A ``TABLE_DATA`` write lost during BIST would
 land after the march, but the table is undefined after BIST until the

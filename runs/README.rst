@@ -248,3 +248,12 @@ with ideal clocks. Area is the core.
      - 0
      - 0 router, 0 antenna, 0 DRC (main deck) at both levels
      - 8241.60 x 1712.34 um core; partition 2007.36 x 1338.12 um
+   * - table_rewrites_5b750fd
+     - bench only: the ``table`` run's rewrites against the events' reads (5b750fd), local CI
+     - RTL bench, the table-write fault run, sign-off's function checks in CI; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - layout unchanged

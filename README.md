@@ -36,8 +36,8 @@ are those of `relayout_1ad63da`.
 | throughput at `LANES` = 4 | 16.2 cycles per event | 16.00 | `make bench`, sign-off `bench`, `sram_window_6d08a82` |
 | memory BIST, all 19 macros | 50,000 cycles | 10,528 (bench); 12,524 from reset through the ring sequence (RTL and routed netlists) | `make bench`, `make ring-replay`, `make ring-replay-netlist`, `sram_window_6d08a82` |
 | first kernel slot at port B | 9 cycles | 8 | `make bench-extra`, `sram_window_6d08a82` |
-| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `sram_window_6d08a82` |
-| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `sram_window_6d08a82` |
+| testbench mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors named in the specification's test plan) | sign-off `mutants`, `sram_window_6d08a82`; local CI at 5b750fd |
+| testbench mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants`, `sram_window_6d08a82`; local CI at 5b750fd |
 | no control output unknown after reset | none | none (`FOURSTATE PASS`) | `make fourstate`, `sram_window_6d08a82` |
 | partition setup, slow corner | 0 ns | +0.844 ns (sign-off, extracted) | `sram_window_6d08a82` |
 | partition hold, fast corner | 0 ns | +0.074 ns (sign-off, extracted) | `sram_window_6d08a82` |
@@ -98,6 +98,11 @@ extracted parasitics (`flow/lmr_top/sram_clock_eco.tcl`, commit 6d08a82):
   its TopMetal2 straps, as the chip will feed it: 1.084% on `VDD` and
   1.078% on `VSS`, inside the top's 1.5% share.
 - `signoff/pending` is empty.
+- The bench's `table` run gained rewrites of every table entry against
+  the events' reads at commit 5b750fd, after these release runs (run record
+  `runs/table_rewrites_5b750fd.rst`). Sign-off's bench, coverage and mutant
+  checks passed with it in a local CI run; its gate-level runs, which need
+  the routed netlists, have not run with it.
 
 Known weaknesses:
 
