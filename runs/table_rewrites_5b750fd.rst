@@ -128,3 +128,15 @@ The release runs of ``sram_window_6d08a82`` used the earlier bench. Their
 gate-level runs (``gatesim``) need the routed netlists, and this session
 had no layout build, so the new part of ``table`` has not run on a
 netlist. The RTL and the layout are unchanged.
+
+A one-off attempt outside sign-off ran ``table`` in Verilator on the
+synthesized netlists of the local CI run (``1_2_yosys.v`` of both levels)
+with the kit's Verilog cell models, once as they are and once with every
+flop output delayed 0.1 ns as the ring replay on netlists does. Both runs
+failed before the rewrites began: no event was accepted in 5,000 cycles,
+and a ring read at cycle 10,241 did not come back. That part of ``table``
+is unchanged and passed sign-off's gate-level runs on the release's
+netlists, whose cell models sign-off builds from Liberty. The cause in
+this harness was not found, and the attempt says nothing about the
+rewrites.
+
