@@ -136,7 +136,9 @@ flop output delayed 0.1 ns as the ring replay on netlists does. Both runs
 failed before the rewrites began: no event was accepted in 5,000 cycles,
 and a ring read at cycle 10,241 did not come back. That part of ``table``
 is unchanged and passed sign-off's gate-level runs on the release's
-netlists, whose cell models sign-off builds from Liberty. The cause in
-this harness was not found, and the attempt says nothing about the
-rewrites.
+netlists, whose cell models sign-off builds from Liberty. A one-cell
+run then showed the harness at fault: in Verilator the kit's
+``sg13g2_dfrbp_1`` model never took ``D`` (``Q`` stayed 0 over two
+clock edges after ``D`` rose), so no flop of a netlist works there. The
+attempt says nothing about the design or the rewrites.
 
