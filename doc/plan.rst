@@ -742,7 +742,6 @@ the RTL and expects ``table`` to fail. At seeds 1 to 5 the fault failed
 33 cycles per run in which a pending write met a read on the correct
 RTL (run ``table_rewrites_5b750fd``). The same fault also writes the last entry again in every cycle with
 neither a read nor a pending write. With the write enabled, that entry
-already holds that value. A ``TABLE_DATA`` write lost during BIST would
-land after the march, but the table is undefined after BIST until the
-host loads it, and its first write replaces the held address and data.
-No output can show that part.
+already holds that value. A ``TABLE_DATA`` write lost during the top's
+march then reaches the table after the march, where March C- left zero.
+No run checks that part.

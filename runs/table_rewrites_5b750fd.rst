@@ -109,8 +109,9 @@ On the faulty copy at seed 1, ``table`` fails and the other 11 runs pass.
      - 376 us, 0.8 s
 
 The faulty copy also writes the last entry again in every cycle with
-neither a read nor a pending write. No output can show that part (test
-plan in the specification).
+neither a read nor a pending write. Found after this run: a
+``TABLE_DATA`` write lost during the top's march then reaches the table
+after the march, where March C- left zero. No run checks that part.
 
 Local CI at 5b750fd: ``ci: 45 passed, 0 failed``. Sign-off's function
 checks in it:
